@@ -120,8 +120,14 @@ ROUTE_VARS := ROUTE_LAYERS FLOW_DONT_USE $(sort $(filter GRT_% DRT_%,$(.VARIABLE
 $(VP)/route.inputs: $(VP)/cts.odb flow/vpair/route.tcl $(CORNER_TCL) $(CONSTRAINTS)/vsw_vpair.func.sdc FORCE
 	$(call record_inputs,$(ROUTE_VARS))
 
-$(VP)/final.odb: $(VP)/route.inputs | $(ALL_LIBS)
+$(VP)/grt.odb: $(VP)/route.inputs | $(ALL_LIBS)
 	$(call run_stage,route,$(OPENROAD) flow/vpair/route.tcl)
+
+$(VP)/detail.inputs: $(VP)/grt.odb flow/vpair/detail.tcl $(CORNER_TCL) FORCE
+	$(call record_inputs,$(ROUTE_VARS))
+
+$(VP)/final.odb: $(VP)/detail.inputs | $(ALL_LIBS)
+	$(call run_stage,detail,$(OPENROAD) flow/vpair/detail.tcl)
 
 # The register files have no layout in the kit and stay empty cells, which
 # sign-off reads as black boxes.
@@ -155,7 +161,7 @@ $(VIEWS)/vsw_vpair.lef: $(VP)/views.inputs | $(ALL_LIBS)
 # Targets
 # ----------------------------------------------------------------------------
 .PHONY: FORCE vpair-synth vpair-floorplan vpair-pdn vpair-scan vpair-place ci-vpair clean-vpair ci
-.PHONY: vpair-cts vpair-route vpair-final vpair-views vpair
+.PHONY: vpair-cts vpair-grt vpair-route vpair-final vpair-views vpair
 
 vpair-synth:     $(VP)/synth.v
 vpair-floorplan: $(VP)/floorplan.odb
@@ -163,6 +169,7 @@ vpair-pdn:       $(VP)/pdn.odb
 vpair-scan:      $(VP)/scan.odb
 vpair-place:     $(VP)/place.odb
 vpair-cts:       $(VP)/cts.odb
+vpair-grt:       $(VP)/grt.odb
 vpair-route:     $(VP)/final.odb
 vpair-final:     $(VP)/final.gds
 vpair-views:     $(VIEWS)/vsw_vpair.lef
@@ -180,5 +187,6 @@ include tests/scan_shift/scan.mk
 include flow/check/check.mk
 include flow/signoff_own/own.mk
 include ci.mk
+include flow/signoff.mk
 
 ci: $(CI_TARGETS)

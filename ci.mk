@@ -25,7 +25,7 @@ ci-early-vpair: $(VPAIR_BUILD)/place.odb
 	$(SIGNOFF) signoff/vsw_vpair.toml --early $(VPAIR_BUILD)/place.odb --out $(CI_OUT)/early_vpair
 
 ci-early-top: top-abstract $(TOP_BUILD)/synth.v
-	$(SIGNOFF) signoff/vsw_top.toml --early $(TOP_BUILD)/synth.v --out $(CI_OUT)/early_top
+	$(SIGNOFF) signoff/vsw_top.toml --early $(TOP_BUILD)/synth.v -D vpair_views=$(VPAIR_ABSTRACT) --out $(CI_OUT)/early_top
 
 # ----------------------------------------------------------------------------
 # Own simulations and documents

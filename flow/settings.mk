@@ -53,9 +53,11 @@ SYNTH_DONT_USE   := $(FLOW_DONT_USE) SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*
 # ----------------------------------------------------------------------------
 # Placed cells per synthesized cell, and the area of a placed cell with its
 # share of tree and hold buffers. The first placement of the RTL gave 1.003
-# and 0.160 um2 before the tree, to which the buffers add about 6%.
+# and 0.160 um2 before the tree. Run V3, sized at 0.17, reached 60.5% after
+# its tree and 3,459 hold buffers against the 54% target, so a placed cell
+# stands for 0.17 x 60.5 / 54 = 0.19 um2.
 FP_PLACED_RATIO  := 1.003
-FP_CELL_AREA_UM2 := 0.17
+FP_CELL_AREA_UM2 := 0.19
 FP_UTIL          := 0.54
 FP_ASPECT        := 1.594
 FP_MARGIN_UM     := 0.54
@@ -80,7 +82,11 @@ SCAN_ROW_BAND_UM := 5.4
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-PLACE_DENSITY    := 0.62
+# Standard cells fill about 43% of the area outside the macros once placed,
+# and the hold buffers add about 4 points. At 0.62 the placer packed the
+# cells into the middle and left the core's ends empty, and global routing
+# overflowed there, so the target sits just above the final fill.
+PLACE_DENSITY    := 0.50
 PLACE_PATHS      := 10
 IMAGE_WIDTH      := 420
 

@@ -61,9 +61,10 @@ TOP_IMAGE_WIDTH      := 640
 # Partition timing from the clock tree on
 # ----------------------------------------------------------------------------
 # The top's tree and repair need the partition's own clock latency, which a
-# placed partition's view lacks. Until the routed partition's views are named
-# here, they are written from a frozen copy of the partition after its tree.
-VPAIR_TREE           ?= $(TOP_BUILD)/vpair_cts_snapshot.odb
+# placed partition's view lacks. They are written from the partition's
+# database after its tree and hold repair, so that the top's tree can start
+# while the partition routes. Sign-off reads the routed partition's views.
+VPAIR_TREE           ?= $(VPAIR_BUILD)/cts.odb
 VPAIR_TIMING         ?= $(TOP_BUILD)/vpair_views
 VPAIR_GDS            ?= $(VPAIR_BUILD)/final.gds
 
@@ -93,7 +94,7 @@ TOP_CTS_HOLD_BUFFER_PCT := 10
 # overflow in the band and channels after 26 extra iterations.
 TOP_GRT_ADJUSTMENT   := 0.0
 TOP_GRT_SETUP_MARGIN_PS := 10
-TOP_DRT_THREADS      := 8
+TOP_DRT_THREADS      := 7
 TOP_FILL_CELLS       := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
 
 export $(filter TOP_% VPAIR_PLACED VPAIR_SDC VPAIR_ABSTRACT VPAIR_TREE VPAIR_TIMING VPAIR_GDS,$(.VARIABLES))
@@ -224,8 +225,14 @@ $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.inputs | $(TOP_ALL_LIBS)
 $(TOP_BUILD)/route.inputs: $(TOP_BUILD)/cts.odb flow/top/route.tcl flow/top/report.tcl $(TOP_CORNER_TCL) FORCE
 	$(call record_inputs,$(TOP_ROUTE_VARS))
 
-$(TOP_BUILD)/final.odb: $(TOP_BUILD)/route.inputs | $(TOP_ALL_LIBS)
+$(TOP_BUILD)/grt.odb: $(TOP_BUILD)/route.inputs | $(TOP_ALL_LIBS)
 	$(call top_stage,route,$(OPENROAD) flow/top/route.tcl)
+
+$(TOP_BUILD)/detail.inputs: $(TOP_BUILD)/grt.odb flow/top/detail.tcl $(TOP_CORNER_TCL) FORCE
+	$(call record_inputs,$(TOP_ROUTE_VARS))
+
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/detail.inputs | $(TOP_ALL_LIBS)
+	$(call top_stage,detail,$(OPENROAD) flow/top/detail.tcl)
 	$(call top_report,final,SS)
 	$(call top_report,final,FF)
 
@@ -254,7 +261,7 @@ $(TOP_VIEW_DIR)/vsw_top_%.lib: $(TOP_VIEW_DIR)/vsw_top.spef flow/top/views.tcl $
 # Targets
 # ----------------------------------------------------------------------------
 .PHONY: top-abstract top-synth top-floorplan top-pdn top-scan top-place clean-top
-.PHONY: top-tree-views top-cts top-route top-final top-views top
+.PHONY: top-tree-views top-cts top-grt top-route top-final top-views top
 
 top-abstract:  $(VPAIR_ABSTRACT)/vsw_vpair.lef $(addprefix $(VPAIR_ABSTRACT)/vsw_vpair_,ss.lib ff.lib tt.lib)
 top-synth:     $(TOP_BUILD)/synth.v
@@ -264,6 +271,7 @@ top-scan:      $(TOP_BUILD)/scan.odb
 top-place:     $(TOP_BUILD)/place.odb
 top-tree-views: $(TOP_TIMING_VIEWS)
 top-cts:       $(TOP_BUILD)/cts.odb
+top-grt:       $(TOP_BUILD)/grt.odb
 top-route:     $(TOP_BUILD)/final.odb
 top-final:     $(TOP_BUILD)/final.gds
 top-views:     $(TOP_VIEWS_OUT)

@@ -4,6 +4,11 @@
 include = ["signoff/vsw_top.limits.toml", "signoff/vsw_top.bumps.toml"]
 design  = "designs/vsw_top.json"
 
+# The routed partition's views. CI's early run, which stops at placement,
+# names the views written from the placed partition instead.
+[vars]
+vpair_views = "build/vsw_vpair/views"
+
 [files]
 synth = "build/vsw_top/synth.v"
 odb   = "build/vsw_top/final.odb"
@@ -25,9 +30,9 @@ model = ["rtl/macros/fakeregfile_64x64.sv"]
 
 [[macro]]
 name = "vsw_vpair"
-lef  = "build/vsw_vpair/abstract/vsw_vpair.lef"
+lef  = "$vpair_views/vsw_vpair.lef"
 gds  = "build/vsw_vpair/final.gds"
-lib  = { slow = "build/vsw_vpair/abstract/vsw_vpair_ss.lib", typical = "build/vsw_vpair/abstract/vsw_vpair_tt.lib", fast = "build/vsw_vpair/abstract/vsw_vpair_ff.lib" }
+lib  = { slow = "$vpair_views/vsw_vpair_ss.lib", typical = "$vpair_views/vsw_vpair_tt.lib", fast = "$vpair_views/vsw_vpair_ff.lib" }
 
 # ---------------------------------------------------------------- crossings
 [[crossing]]

@@ -107,11 +107,12 @@ set core  [$block getCoreArea]
 # ----------------------------------------------------------------------------
 # Utilization
 # ----------------------------------------------------------------------------
-# Tree and hold buffers are added after placement and bring about 6% more
-# cell area, so the placed figure may sit up to 4 points under the target.
-# The same margin above keeps room for them under the placement density.
+# The target counts the tree and hold buffers, which come after placement:
+# run V3 went from 52.3% placed to 60.5% after its tree and hold repair. So
+# the placed figure may not exceed the target, and may sit up to 10 points
+# under it. The routed figure is held to the target by own-utilization.
 set util_target 0.54
-set util_margin 0.04
+set util_below  0.10
 
 set fp_util [setting FP_UTIL]
 rule settings [expr {$fp_util == $util_target}] "FP_UTIL" "$fp_util (target $util_target)"
@@ -122,10 +123,9 @@ foreach inst [$block getInsts] {
   set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
 }
 set util [expr {$used / ([$core dx] * double([$core dy]))}]
-rule vsw_vpair [expr {abs($util - $util_target) <= $util_margin}] "utilization at placement" \
-  [format "%.1f%% (target %.0f%%, %.0f%% to %.0f%% accepted)" [expr {100 * $util}] \
-    [expr {100 * $util_target}] [expr {100 * ($util_target - $util_margin)}] \
-    [expr {100 * ($util_target + $util_margin)}]]
+rule vsw_vpair [expr {$util <= $util_target && $util >= $util_target - $util_below}] "utilization at placement" \
+  [format "%.1f%% (target %.0f%% after hold repair, %.0f%% to %.0f%% accepted placed)" [expr {100 * $util}] \
+    [expr {100 * $util_target}] [expr {100 * ($util_target - $util_below)}] [expr {100 * $util_target}]]
 
 # ----------------------------------------------------------------------------
 # Macros

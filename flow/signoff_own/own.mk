@@ -60,8 +60,8 @@ OWN_TOP_BUILD   := $(or $(TOP_BUILD),build/vsw_top)
 OWN_VPAIR_DB    ?= $(firstword $(wildcard $(addprefix $(VPAIR_BUILD)/,final.odb cts.odb cts_setup.odb place.odb)))
 OWN_TOP_DB      ?= $(firstword $(wildcard $(addprefix $(OWN_TOP_BUILD)/,final.odb cts.odb cts_setup.odb cts_tree.odb place.odb)))
 OWN_SIGNOFF     := build/signoff
-OWN_BLOCK_LIB_SS = $(VPAIR_BUILD)/abstract/vsw_vpair_ss.lib
-OWN_BLOCK_LIB_FF = $(VPAIR_BUILD)/abstract/vsw_vpair_ff.lib
+OWN_BLOCK_LIB_SS = $(firstword $(wildcard $(addsuffix /vsw_vpair_ss.lib,$(VPAIR_BUILD)/views $(VPAIR_BUILD)/abstract)))
+OWN_BLOCK_LIB_FF = $(firstword $(wildcard $(addsuffix /vsw_vpair_ff.lib,$(VPAIR_BUILD)/views $(VPAIR_BUILD)/abstract)))
 own_spef = $(or $(OWN_SPEF_$1_$2),$(OWN_SIGNOFF)/$1/parasitics/$2.spef)
 
 OWN_LEVELS        := vsw_top vsw_vpair

@@ -85,7 +85,7 @@ $root setPlacementStatus PLACED
 proc add_clock_buffer {name master input x y} {
   set block  [ord::get_db_block]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set net    [odb::dbNet_create $block $name]
+  set net    [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $input
   [$buffer findITerm Y] connect $net
@@ -267,7 +267,7 @@ foreach entry $macro_clocks {
   set name   "clkbuf_macro_[[$iterm getInst] getName]_[[$iterm getMTerm] getName]"
   regsub -all {[.\[\]]} $name _ name
   set buffer [odb::dbInst_create $block [$leaf getMaster] $name]
-  set net    [odb::dbNet_create $block $name]
+  set net    [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $parent
   [$buffer findITerm Y] connect $net

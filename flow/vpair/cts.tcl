@@ -140,7 +140,9 @@ foreach entry $macro_clocks {
   set name   "clkbuf_macro_[[$iterm getInst] getName]_[[$iterm getMTerm] getName]"
   regsub -all {[.\[\]]} $name _ name
   set buffer [odb::dbInst_create $block [$leaf getMaster] $name]
-  set net    [odb::dbNet_create $block $name]
+  # The net takes its own name: a net named like an instance loses its
+  # SPEF annotation in OpenSTA (STA-1652).
+  set net    [odb::dbNet_create $block clknet_[string range $name 7 end]]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $parent
   [$buffer findITerm Y] connect $net

@@ -137,7 +137,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       $latch setPlacementStatus PLACED
       [$latch findITerm CLK] connect [[$previous_flop findITerm CLK] getNet]
       [$latch findITerm D] connect $source
-      set source [new_net scan_lockup_$chain\_$chain_lockups]
+      set source [new_net scan_lockup_net_$chain\_$chain_lockups]
       [$latch findITerm Q] connect $source
       puts $order_file "  latch [$latch getName]"
       incr chain_lockups
