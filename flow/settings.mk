@@ -93,8 +93,11 @@ IMAGE_WIDTH      := 420
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
-CTS_ROOT_BUFFER  := BUFx16f_ASAP7_75t_L
-CTS_BUFFERS      := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+# The partition's registers sit behind the top's branch to its pin, so its
+# tree takes SLVT buffers. They cut about 30 ps of its 310 ps (LVT) at SS
+# for under 1% of the cells.
+CTS_ROOT_BUFFER  := BUFx16f_ASAP7_75t_SL
+CTS_BUFFERS      := BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
 CTS_CLUSTER_SIZE := 20
 CTS_CLUSTER_UM   := 30
 

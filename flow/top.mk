@@ -85,7 +85,7 @@ TOP_CTS_LINK_TRIM    := 3
 
 # Hold repair is cut off at this many buffers, in percent of the cells, to
 # bound its run time.
-TOP_CTS_HOLD_BUFFER_PCT := 10
+TOP_CTS_HOLD_BUFFER_PCT := 20
 
 # ----------------------------------------------------------------------------
 # Routing and views

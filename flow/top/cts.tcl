@@ -243,6 +243,7 @@ proc leaf_nets {root} {
   return $leaves
 }
 
+set macro_buffers {}
 set hung [open $reports/cts_macro_clocks.txt w]
 foreach entry $macro_clocks {
   lassign $entry iterm root
@@ -274,6 +275,7 @@ foreach entry $macro_clocks {
   $iterm connect $net
   $buffer setLocation [expr {int($x)}] [expr {int($y)}]
   $buffer setPlacementStatus PLACED
+  lappend macro_buffers $buffer
   puts $hung [format "%-44s %-10s %-28s %s" "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" \
     [$root getName] [$leaf getName] [$parent getName]]
 }
@@ -288,6 +290,44 @@ detailed_placement
 estimate_parasitics -placement
 read_top_built_constraints func
 check_top_constraints
+
+# ----------------------------------------------------------------------------
+# Register file clocks raised
+# ----------------------------------------------------------------------------
+# A macro's buffer pulls a long wire from its parent net, and the first tree
+# put the register files 90 ps behind the registers that feed them, which
+# showed as hold misses at their data pins. A buffer later than its clock's
+# mean by more than a buffer delay is driven one level higher, twice at most.
+set raised 0
+for {set round 0} {$round < 2} {incr round} {
+  set latencies [clock_latencies]
+  foreach buffer $macro_buffers {
+    set macro [lindex [lmap iterm [[[$buffer findITerm Y] getNet] getITerms] {
+      if {[$iterm getInst] eq $buffer} continue
+      set iterm
+    }] 0]
+    set pin [string map {\\ ""} "[[$macro getInst] getName]/[[$macro getMTerm] getName]"]
+    foreach clock {clk_core clk_link} {
+      if {![dict exists $latencies "$clock macros" $pin]} {
+        continue
+      }
+      set values [dict values [dict get $latencies $clock]]
+      set mean   [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+      set late   [expr {[dict get $latencies "$clock macros" $pin] - $mean}]
+      set feed   [[[$buffer findITerm A] getNet] getFirstOutput]
+      if {$late > 20 && $feed ne "NULL" && [string match clkbuf_* [[$feed getInst] getName]]} {
+        set above [[[$feed getInst] findITerm A] getNet]
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm A] connect $above
+        incr raised
+      }
+    }
+  }
+  estimate_parasitics -placement
+}
+set hung [open $reports/cts_macro_clocks.txt a]
+puts $hung "Macro clock buffers driven one level higher: $raised"
+close $hung
 
 write_db $build/cts_tree.odb
 write_top_clock_report $reports/cts_tree_clocks.txt SS
