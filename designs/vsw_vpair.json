@@ -61,12 +61,14 @@
       "+test=workload",
       "+test=order",
       "+test=credits",
+      "+test=picker",
       "+test=reset_core",
       "+test=reset_ahb",
       "+test=divsync",
       "+test=regs",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=test_mode"
     ],
     "timescale": "1ns/1ps"
   },

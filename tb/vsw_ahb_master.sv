@@ -157,6 +157,18 @@ module vsw_ahb_master
     transfer(addr, 1'b0, 32'h0, 3'b010, data, error);
   endtask
 
+  // ------------------------------------------------------------------ output timing
+  // HREADYOUT and HRESP come from flops on the port's clock, so they move only in the time
+  // step of one of its rising edges.
+  realtime last_edge;
+
+  always @(posedge clk_fab)
+    last_edge = $realtime;
+
+  always @(hreadyout or hresp)
+    if (edges > 0 && $realtime != last_edge)
+      fail($sformatf("AHB: HREADYOUT or HRESP changed at %0.3f ns, between edges of the port clock", $realtime));
+
   // ------------------------------------------------------------------ reset
   always @(negedge hresetn) begin
     drive_idle();
@@ -177,6 +189,7 @@ module vsw_ahb_master
     edges        = 0;
     address_edge = 0;
     end_edge     = 0;
+    last_edge    = 0.0;
   end
 
 endmodule

@@ -27,6 +27,7 @@ module vsw_top_tb;
   logic          rst_n;
   logic          ahb_hresetn;
   logic          div_sync;
+  logic          test_mode;
   logic [19:0]   scan_out;
 
   logic [3:0]    lnk_rx_vld;
@@ -73,7 +74,7 @@ module vsw_top_tb;
     .ahb_hresetn   (ahb_hresetn),
     .div_sync      (div_sync),
     .scan_en       (1'b0),
-    .test_mode     (1'b0),
+    .test_mode     (test_mode),
     .scan_in       (20'h0),
     .scan_out      (scan_out),
     .lnk0_rx_vld   (lnk_rx_vld[0]),
@@ -295,8 +296,13 @@ module vsw_top_tb;
     );
   end
 
+  // test_mode puts the register port on clk_core, so the master follows it there.
+  logic ahb_clock;
+
+  assign ahb_clock = test_mode ? clk_core : clk_fab;
+
   vsw_ahb_master u_ahb (
-    .clk_fab   (clk_fab),
+    .clk_fab   (ahb_clock),
     .hresetn   (ahb_hresetn),
     .hsel      (ahb_hsel),
     .haddr     (ahb_haddr),
@@ -326,6 +332,7 @@ module vsw_top_tb;
   // clk_link and clk_vault are not ports, so the models run on clk_core edges that the
   // restart rule makes divided-clock rising edges: after a restart captured at edge E0,
   // clk_link rises on E0+2k and clk_vault on E0+4k, from E0+3 on, with no phase shortened.
+  // In test mode both rise on every clk_core edge.
   longint core_edges      = 0;
   longint restart_edge    = -100;
   longint last_link_rise  = 0;
@@ -348,8 +355,8 @@ module vsw_top_tb;
       restart_edge = core_edges;
     div_sync_seen = div_sync;
 
-    link_next  = divided_rise(core_edges + 1, last_link_rise, 2);
-    vault_next = divided_rise(core_edges + 1, last_vault_rise, 4);
+    link_next  = divided_rise(core_edges + 1, last_link_rise, 2) || test_mode;
+    vault_next = divided_rise(core_edges + 1, last_vault_rise, 4) || test_mode;
     if (link_next)
       last_link_rise = core_edges + 1;
     if (vault_next)
@@ -1086,12 +1093,8 @@ module vsw_top_tb;
   // older one, with nothing else holding the read back.
   int rounds_running;
 
-  task automatic dependency_round(int vault, int round, int players);
-    int link    = vault % LINKS;
-    int entries = vsw_pkg::NUM_ENTRIES;
-    int row     = row_base() + 60 + round;
-    int partner [32];
-    for (int player = 0; player < players; player++)
+  function automatic void pair_entries(int round, int players, output int partner [32]);
+    for (int player = 0; player < 32; player++)
       partner[player] = -1;
     partner[round] = players - 1;
     partner[players - 1] = round;
@@ -1101,6 +1104,14 @@ module vsw_top_tb;
       partner[first]  = second;
       partner[second] = first;
     end
+  endfunction
+
+  task automatic dependency_round(int vault, int round, int players);
+    int link    = vault % LINKS;
+    int entries = vsw_pkg::NUM_ENTRIES;
+    int row     = row_base() + 60 + round;
+    int partner [32];
+    pair_entries(round, players, partner);
 
     wd_hold[vault] = 1'b1;
     for (int index = 0; index < 4; index++)
@@ -1120,26 +1131,80 @@ module vsw_top_tb;
     rounds_running--;
   endtask
 
-  task automatic dependency_cells();
+  // The same pairs with the younger request in the lower entry, which it can only reach
+  // by reuse. A held read takes the higher entry of each pair and a placeholder write the
+  // lower one, while the read-return queue and the write queue are both full. The write
+  // beats then flow, so the placeholders leave, and writes to the held reads' addresses
+  // arrive in entry order, each taking the entry that its placeholder freed. Each must
+  // wait for its read, which returns the data from before the write.
+  task automatic reused_round(int vault, int round, int players);
+    int link    = vault % LINKS;
+    int entries = vsw_pkg::NUM_ENTRIES;
+    int row     = row_base() + 80 + round;
+    int partner [32];
+    int placeholders = 0;
+    pair_entries(round, players, partner);
+
+    // read-return queue and write queue both full
+    rd_hold[vault] = 1'b1;
+    for (int index = 0; index < 8; index++)
+      issue(link, 1'b0, vault, make_addr(2, 16 + index, row));
+    wait_ticks(90);
+    wd_hold[vault] = 1'b1;
+    for (int index = 0; index < 4; index++)
+      issue(link, 1'b1, vault, make_addr(2, 28 + index, row));
+    wait_ticks(50);
+
+    // placeholders below, held reads above
+    for (int entry = 0; entry < entries; entry++) begin
+      int other = partner[entry];
+      if (other >= entries) begin
+        issue(link, 1'b0, vault, make_addr(2, 24, row));
+      end else if (other > entry) begin
+        int column = placeholders < 4 ? 12 + placeholders : 21 + placeholders;
+        issue(link, 1'b1, vault, make_addr(2, column, row));
+        placeholders++;
+      end else begin
+        issue(link, 1'b0, vault, make_addr(2, entry, row));
+      end
+    end
+    wait_ticks(100);
+    wd_hold[vault] = 1'b0;
+    wait_ticks(100);
+
+    // writes into the freed entries, lowest first
+    for (int entry = 0; entry < entries; entry++)
+      if (partner[entry] < entries && partner[entry] > entry)
+        issue(link, 1'b1, vault, make_addr(2, partner[entry], row));
+    wait_ticks(40);
+    rd_hold[vault] = 1'b0;
+    rounds_running--;
+  endtask
+
+  task automatic dependency_cells(bit reused);
     int players = vsw_pkg::NUM_ENTRIES + vsw_pkg::NUM_ENTRIES % 2;
     for (int round = 0; round < players - 1; round++) begin
       rounds_running = VAULTS;
       for (int vault = 0; vault < VAULTS; vault++) begin
         automatic int number = vault;
         fork
-          dependency_round(number, round, players);
+          if (reused)
+            reused_round(number, round, players);
+          else
+            dependency_round(number, round, players);
         join_none
       end
       while (rounds_running > 0)
         wait_ticks(1);
-      drain("every dependency cell");
+      drain(reused ? "dependency cells of reused entries" : "every dependency cell");
     end
   endtask
 
   task automatic test_order();
     play_reference();
     hazard_sweep();
-    dependency_cells();
+    dependency_cells(1'b0);
+    dependency_cells(1'b1);
     $display("ordering: %0d reads checked against the reference model", u_scoreboard.reference_checks);
     $display("ordering: M1 %0d, M2 %0d, M3 %0d requests; M3 write acknowledged first in %0d of %0d pairs",
              group_requests[GROUP_M1], group_requests[GROUP_M2], group_requests[GROUP_M3], m3_write_first,
@@ -1276,6 +1341,189 @@ module vsw_top_tb;
     starvation(3, 6, 3, 4);
     for (int bank = 0; bank < 8; bank++)
       starvation(255, bank, 4 + bank, 1 + bank % 4);
+  endtask
+
+  // ==========================================================================
+  // Picker choices
+  // ==========================================================================
+  localparam int STARVE_LOW = 2;
+
+  longint hold_released [VAULTS];
+  int     misses_checked = 0;
+  int     forced_checked = 0;
+
+  function automatic int find_command(int vault, int from, logic [1:0] op, int bank, int row, int column);
+    for (int index = from; index < command_log[vault].size(); index++) begin
+      command_t command = command_log[vault][index];
+      if (command.op == op && command.bank == bank && (row < 0 || command.row == row) &&
+          (column < 0 || command.column == column))
+        return index;
+    end
+    return -1;
+  endfunction
+
+  // ------------------------------------------------------------------ row misses beside waiting hits
+  // Held read data fills the read-return queue, so row hits of one bank wait in their
+  // entries. Misses in the three banks whose numbers differ from it in one bit must still
+  // get their PRE and ACT while the hits wait, because a bank is held open only by row hits
+  // of its own. The misses come after the hits, or ahead of them with a long tRP, so that
+  // the hits arrive while the ACTs wait. Over both orders every entry holds a waiting hit.
+  task automatic held_hits_round(int vault, int hit_bank, bit misses_first, int row);
+    int link = vault % LINKS;
+    int hits = vsw_pkg::NUM_ENTRIES - 3;
+
+    // open the miss banks on another row, then fill the read-return queue
+    rd_hold[vault] = 1'b1;
+    for (int flip = 0; flip < 3; flip++)
+      issue(link, 1'b0, vault, make_addr(hit_bank ^ (1 << flip), 30, row + 1));
+    for (int index = 0; index < 5; index++)
+      issue(link, 1'b0, vault, make_addr(hit_bank, 24 + index, row));
+    wait_ticks(130);
+
+    if (misses_first)
+      for (int flip = 0; flip < 3; flip++)
+        issue(link, 1'b0, vault, make_addr(hit_bank ^ (1 << flip), 31, row + 2));
+    for (int index = 0; index < hits; index++)
+      issue(link, 1'b0, vault, make_addr(hit_bank, index, row));
+    if (!misses_first)
+      for (int flip = 0; flip < 3; flip++)
+        issue(link, 1'b0, vault, make_addr(hit_bank ^ (1 << flip), 31, row + 2));
+    wait_ticks(110);
+
+    hold_released[vault] = monitor_ticks;
+    rd_hold[vault] = 1'b0;
+    rounds_running--;
+  endtask
+
+  task automatic held_hits();
+    for (int vault = 0; vault < VAULTS; vault++)
+      program_timing(vault, timing_value(3, 15, 7, 2, 3));
+    for (int round = 0; round < 16; round++) begin
+      int row = row_base() + 100 + 3 * round;
+      clear_measures();
+      log_commands   = 1'b1;
+      rounds_running = VAULTS;
+      for (int vault = 0; vault < VAULTS; vault++) begin
+        automatic int number = vault;
+        fork
+          held_hits_round(number, (number + round) % 8, round >= 8, row);
+        join_none
+      end
+      while (rounds_running > 0)
+        wait_ticks(1);
+      drain("row misses beside waiting hits");
+      log_commands = 1'b0;
+
+      for (int vault = 0; vault < VAULTS; vault++) begin
+        int hit_bank = (vault + round) % 8;
+        for (int flip = 0; flip < 3; flip++) begin
+          int bank = hit_bank ^ (1 << flip);
+          int act  = find_command(vault, 0, OP_ACT, bank, row + 2, -1);
+          misses_checked++;
+          if (act < 0)
+            fail($sformatf("held hits: vault %0d bank %0d row %0d was never opened", vault, bank, row + 2));
+          else if (command_log[vault][act].cycle >= hold_released[vault])
+            fail($sformatf("held hits: vault %0d bank %0d waited for the hits of bank %0d, opening %0d cycles late",
+                           vault, bank, hit_bank, command_log[vault][act].cycle - hold_released[vault]));
+        end
+      end
+    end
+    for (int vault = 0; vault < VAULTS; vault++)
+      program_timing(vault, TIMING_RESET);
+  endtask
+
+  // ------------------------------------------------------------------ passes while dependent
+  // A read that waits on an older write to its address earns no passes. Stuck write beats
+  // keep every write in the queue while younger row hits of bank 5 pass it, until the
+  // oldest write reaches the limit and holds the picker. When the write's WR has been
+  // chosen, its read is not forced, so a bank 5 hit takes the next RD while bank 2 is busy.
+  // The read takes entry "entry", with older writes in the entries below it. For entry 0
+  // a read of bank 5 waits in entry 0 behind a RD that the vault does not take, until the
+  // write has taken entry 1, and the write's last flit comes late so that its read
+  // arrives after entry 0 is free again.
+  task automatic blocked_passes_round(int vault, int entry, int row);
+    int    link   = vault % LINKS;
+    addr_t target = make_addr(2, 20, row);
+
+    // bank 5 open, then the write queue full
+    issue(link, 1'b0, vault, make_addr(5, 31, row));
+    wait_ticks(30);
+    wd_hold[vault] = 1'b1;
+    for (int index = 0; index < 4; index++)
+      issue(link, 1'b1, vault, make_addr(2, index, row));
+    wait_ticks(50);
+
+    // older entries and the write
+    if (entry == 0) begin
+      cmd_hold[vault] = 1'b1;
+      issue(link, 1'b0, vault, make_addr(5, 29, row));
+      wait_ticks(10);
+      issue(link, 1'b0, vault, make_addr(5, 30, row));
+      issue(link, 1'b1, vault, target, 0, 20);
+      wait_ticks(8);
+      cmd_hold[vault] = 1'b0;
+    end else begin
+      for (int index = 1; index < entry; index++)
+        issue(link, 1'b1, vault, make_addr(2, 3 + index, row));
+      issue(link, 1'b1, vault, target);
+    end
+
+    // its read, then younger hits
+    issue(link, 1'b0, vault, target);
+    for (int index = 0; index < STARVE_LOW + 2; index++)
+      issue(link, 1'b0, vault, make_addr(5, index, row));
+    wait_ticks(90);
+    wd_hold[vault] = 1'b0;
+    rounds_running--;
+  endtask
+
+  task automatic blocked_passes();
+    for (int vault = 0; vault < VAULTS; vault++)
+      ahb_write(reg_vault(vault, 'h04), STARVE_LOW);
+    for (int entry = 0; entry < vsw_pkg::NUM_ENTRIES - 1; entry++) begin
+      int row = row_base() + 150 + entry;
+      clear_measures();
+      log_commands = 1'b1;
+
+      // The late flit of entry 0's write would hold up the other vault on its link, so
+      // entry 0 runs one vault per link at a time.
+      for (int group = 0; group < (entry == 0 ? 2 : 1); group++) begin
+        int first = entry == 0 ? LINKS * group : 0;
+        int count = entry == 0 ? LINKS : VAULTS;
+        rounds_running = count;
+        for (int vault = first; vault < first + count; vault++) begin
+          automatic int number = vault;
+          fork
+            blocked_passes_round(number, entry, row);
+          join_none
+        end
+        while (rounds_running > 0)
+          wait_ticks(1);
+      end
+      drain("passes while dependent");
+      log_commands = 1'b0;
+
+      for (int vault = 0; vault < VAULTS; vault++) begin
+        int write = find_command(vault, 0, OP_WR, 2, -1, 20);
+        int read  = find_command(vault, write + 1, OP_RD, 2, -1, 20);
+        int other = find_command(vault, write + 1, OP_RD, 5, -1, -1);
+        forced_checked++;
+        if (write < 0 || read < 0)
+          fail($sformatf("passes while dependent: vault %0d did not send the write and its read", vault));
+        else if (other < 0 || other > read)
+          fail($sformatf("passes while dependent: vault %0d forced the read in entry %0d, which had no passes",
+                         vault, entry));
+      end
+    end
+    for (int vault = 0; vault < VAULTS; vault++)
+      ahb_write(reg_vault(vault, 'h04), STARVE_RESET);
+  endtask
+
+  task automatic test_picker();
+    held_hits();
+    blocked_passes();
+    $display("picker: %0d misses beside waiting hits, %0d dependent reads after their writes", misses_checked,
+             forced_checked);
   endtask
 
   // ==========================================================================
@@ -1554,6 +1802,37 @@ module vsw_top_tb;
     pulse_div_sync();
   endtask
 
+  // Every vault opens one bank under a tRAS of 31 with a row miss queued behind it, and
+  // the dividers restart while the PRE waits. An odd distance moves clk_vault against the
+  // clk_core cycle pairs, and the vault model checks that tRAS still holds at the port.
+  task automatic restart_under_timers();
+    for (int vault = 0; vault < VAULTS; vault++)
+      program_timing(vault, timing_value(3, 3, 31, 2, 3));
+    for (int round = 0; round < 16; round++) begin
+      int bank   = round % 8;
+      int row    = row_base() + 200 + 2 * round;
+      int waited = 0;
+      for (int vault = 0; vault < VAULTS; vault++) begin
+        issue(vault % LINKS, 1'b0, vault, make_addr(bank, vault, row));
+        issue(vault % LINKS, 1'b0, vault, make_addr(bank, vault, row + 1));
+      end
+      do begin
+        @(posedge clk_core);
+        waited++;
+      end while (!(vault_tick && vlt_cmd_vld[0] && vlt_cmd_rdy[0] && vlt_cmd_op[0] == OP_ACT &&
+                   int'(vlt_cmd_bank[0]) == bank && int'(vlt_cmd_row[0]) == row) && waited < 2000);
+      if (waited >= 2000)
+        fail($sformatf("restart under timers: vault 0 bank %0d was never opened", bank));
+      repeat (round < 8 ? 4 : 12) begin
+        do @(posedge clk_core); while (!vault_tick);
+      end
+      restart_dividers(round < 8 ? 1 : 3);
+      drain("restart under timers");
+    end
+    for (int vault = 0; vault < VAULTS; vault++)
+      program_timing(vault, TIMING_RESET);
+  endtask
+
   task automatic test_divsync();
     int distances [10] = '{4, 1, 2, 3, 4, 3, 1, 2, 2, 4};
     set_stalls(10, 10, 20, 20, 20);
@@ -1572,6 +1851,7 @@ module vsw_top_tb;
     drain("div_sync");
     saturate(KIND_READS, 100, 200);
     drain("div_sync reads");
+    restart_under_timers();
   endtask
 
   // ==========================================================================
@@ -1761,6 +2041,52 @@ module vsw_top_tb;
   endtask
 
   // ==========================================================================
+  // Test mode
+  // ==========================================================================
+  // test_mode is 1 from power-up in this run, with scan_en at 0, so clk_link, clk_vault and
+  // the register port all run on clk_core while clk_fab keeps toggling at its pin. The
+  // queues have no function in this mode, so the run checks the registers and the link
+  // credit grant, then returns to functional mode through a reset of both domains.
+  task automatic test_test_mode();
+    logic [31:0] patterns [4] = '{32'hffff_ffff, 32'h0000_0000, 32'ha5a5_5a5a, 32'h5a5a_a5a5};
+
+    // registers on clk_core
+    check_reset_values("test mode");
+    foreach (patterns[index]) begin
+      ahb_write(REG_SCRATCH, patterns[index]);
+      ahb_expect(REG_SCRATCH, patterns[index], "SCRATCH in test mode");
+    end
+    for (int vault = 0; vault < VAULTS; vault++) begin
+      ahb_write(reg_vault(vault, 'h04), 32'h20 + vault);
+      ahb_write(reg_vault(vault, 'h00), timing_value(4 + vault % 4, 5, 9 + vault, 3, 4));
+    end
+    for (int vault = 0; vault < VAULTS; vault++) begin
+      ahb_expect(reg_vault(vault, 'h04), 32'h20 + vault, "STARVE in test mode");
+      ahb_expect(reg_vault(vault, 'h00), timing_value(4 + vault % 4, 5, 9 + vault, 3, 4),
+                 "TIMING in test mode");
+    end
+
+    // functional mode again
+    assert_switch_reset();
+    ahb_hresetn = 1'b0;
+    repeat (4) @(posedge clk_fab);
+    test_mode = 1'b0;
+    repeat (4) @(posedge clk_fab);
+    #(1.0);
+    ahb_hresetn = 1'b1;
+    release_switch_reset(0);
+    wait_link_credits("after test mode");
+    check_reset_values("after test mode");
+    for (int link = 0; link < LINKS; link++) begin
+      issue(link, 1'b1, 2 * link, make_addr(link, link_column(link, 0), row_base()));
+      issue(link, 1'b0, 2 * link + 1, make_addr(link, link_column(link, 1), row_base()));
+      issue(link, 1'b0, 2 * link, make_addr(link, link_column(link, 0), row_base()));
+    end
+    drain("after test mode");
+    check_counters("after test mode");
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
   real watchdog_us;
@@ -1801,6 +2127,7 @@ module vsw_top_tb;
     rst_n         = 1'b0;
     ahb_hresetn   = 1'b0;
     div_sync      = 1'b0;
+    test_mode     = test_name == "test_mode";
     partner_rst_n = '0;
     vault_rst_n   = 1'b0;
     hold_credits  = '0;
@@ -1825,6 +2152,7 @@ module vsw_top_tb;
     case (test_name)
       "workload":  watchdog_us = 60.0;
       "order":     watchdog_us = 100.0;
+      "picker":    watchdog_us = 60.0;
       default:     watchdog_us = 40.0;
     endcase
 
@@ -1856,6 +2184,8 @@ module vsw_top_tb;
       "workload":   test_workload();
       "order":      test_order();
       "credits":    test_limits();
+      "picker":     test_picker();
+      "test_mode":  test_test_mode();
       "reset_core": test_reset();
       "reset_ahb":  test_ahb_reset();
       "divsync":    test_divsync();
