@@ -295,15 +295,19 @@ addresses, different vaults and different links is free.
 
 Each vault's picker chooses at most one command per clk_vault cycle. A bank
 is either closed or open on one row. A candidate is a valid entry with no
-dependency and, for a write, all four beats stored. A row hit is a candidate
-whose bank is open on its row. The choice is made in this order:
+dependency. A row hit is a candidate whose bank is open on its row, and a
+write row hit also needs all four beats stored before its WR. The choice is
+made in this order:
 
 1. The oldest row hit whose RD or WR meets bank timing (age matrix).
 2. Otherwise, the oldest candidate whose row command meets bank timing: PRE if
-   its bank is open on another row, ACT if its bank is closed.
+   its bank is open on another row, ACT if its bank is closed. A write may
+   have its row opened while its beats are still arriving.
 
-A bank that holds a row hit is not precharged unless the starvation rule
-below forces it. An entry is dequeued in the cycle its RD or WR is chosen.
+A bank is not precharged while any valid entry, candidate or not, is on its
+open row, unless the starvation rule below forces it. Such an entry waits
+only for beats that are on their way or for an older entry to the same
+address, which is on the same row, so the bank is released in bounded time. An entry is dequeued in the cycle its RD or WR is chosen.
 The dequeue frees the entry, returns its entry credit and clears all
 dependencies on it. This choose, dequeue and dependency-clear loop closes in
 one clk_core cycle.
