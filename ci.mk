@@ -19,13 +19,14 @@ ci-function-vpair:
 	$(SIGNOFF) signoff/vsw_vpair.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/function_vpair
 
 # ----------------------------------------------------------------------------
-# Early sign-off: the partition's placed database, the top's netlist
+# Early sign-off: the partition's placed database, and the top's database
+# after scan insertion, whose lock-up latches a constraint names
 # ----------------------------------------------------------------------------
 ci-early-vpair: $(VPAIR_BUILD)/place.odb
 	$(SIGNOFF) signoff/vsw_vpair.toml --early $(VPAIR_BUILD)/place.odb --out $(CI_OUT)/early_vpair
 
-ci-early-top: top-abstract $(TOP_BUILD)/synth.v
-	$(SIGNOFF) signoff/vsw_top.toml --early $(TOP_BUILD)/synth.v -D vpair_views=$(VPAIR_ABSTRACT) --out $(CI_OUT)/early_top
+ci-early-top: top-abstract $(TOP_BUILD)/scan.odb
+	$(SIGNOFF) signoff/vsw_top.toml --early $(TOP_BUILD)/scan.odb -D vpair_views=$(VPAIR_ABSTRACT) --out $(CI_OUT)/early_top
 
 # ----------------------------------------------------------------------------
 # Own simulations and documents

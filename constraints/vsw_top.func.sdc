@@ -36,11 +36,6 @@ set_output_delay -clock clk_core -min 0   [get_ports scan_out*]
 # mode, where the tester reads it. The hold check stays.
 set_false_path -setup -to [get_ports scan_out*]
 
-# scan_in reaches only the scan inputs of the first flops, which capture it
-# only while scan_en is 1. Its hold check is cut here and made in shift mode,
-# where the partitions' scan inputs hold it against their own clock latency.
-set_false_path -hold -from [get_ports scan_in*]
-
 # ----------------------------------------------------------------------------
 # clk_link and links
 # ----------------------------------------------------------------------------
@@ -115,13 +110,11 @@ set_false_path -hold -from [get_clocks clk_fab] -to [get_clocks clk_core]
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fab]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fab]
 
-# clk_link meets clk_fab only where a scan chain passes between them through
-# a lock-up latch, which carries data only in shift mode. The crossing gets
-# the same bound as clk_core's.
+# clk_link meets clk_fab only where scan chain 3 passes from its clk_link
+# flops to its clk_fab flops through a lock-up latch, which carries data only
+# in shift mode. That crossing gets the same bound as clk_core's.
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk_link] -to [get_clocks clk_fab]
 set_false_path -hold -from [get_clocks clk_link] -to [get_clocks clk_fab]
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk_fab] -to [get_clocks clk_link]
-set_false_path -hold -from [get_clocks clk_fab] -to [get_clocks clk_link]
 
 # ----------------------------------------------------------------------------
 # Reset

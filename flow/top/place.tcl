@@ -21,12 +21,13 @@ global_placement -timing_driven -density $::env(TOP_PLACE_DENSITY)
 # Port buffers and repair
 # ----------------------------------------------------------------------------
 # buffer_ports and repair_design pass over a net that case analysis holds
-# constant, so test_mode is released while its port buffer and tree are built.
+# constant, so test_mode and scan_en are released while their port buffers
+# and trees are built. Left held, scan_en reached 11,395 pins unbuffered.
 estimate_parasitics -placement
-unset_case_analysis [get_ports test_mode]
+unset_case_analysis [get_ports {test_mode scan_en}]
 buffer_ports -inputs -outputs
 repair_design -slew_margin 10 -cap_margin 10
-set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports {test_mode scan_en}]
 detailed_placement
 optimize_mirroring
 check_placement -verbose
