@@ -62,6 +62,7 @@
       "+test=order",
       "+test=credits",
       "+test=picker",
+      "+test=arrival",
       "+test=reset_core",
       "+test=reset_ahb",
       "+test=divsync",

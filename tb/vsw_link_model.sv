@@ -13,6 +13,7 @@ module vsw_link_model
   input  int           send_stall_pct,
   input  int           sink_stall_pct,
   input  logic         hold_credits,
+  input  logic         hold_data,
 
   output logic         rx_vld,
   output logic [127:0] rx_flit,
@@ -112,7 +113,7 @@ module vsw_link_model
 
         // next request flit
         if (send_queue[link].size() > 0 && idle_ticks >= send_queue[link][0].gap && credits > 0 &&
-            !chance(random_state, send_stall_pct)) begin
+            !(hold_data && send_queue[link][0].held) && !chance(random_state, send_stall_pct)) begin
           send_vld  = 1'b1;
           send_flit = send_queue[link][0].flit;
           void'(send_queue[link].pop_front());

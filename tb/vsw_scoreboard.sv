@@ -40,6 +40,8 @@ module vsw_scoreboard
   line_t       write_data [int];
   bit          write_done [int];
   longint      header_tick [logic [27:0]];
+  realtime     header_time [logic [27:0]];
+  realtime     data_time   [logic [27:0]];
   int          header_link [logic [27:0]];
   bit          header_write [logic [27:0]];
   int          write_count;
@@ -47,6 +49,7 @@ module vsw_scoreboard
   // inbound parse
   int          in_beats_left [LINKS];
   int          in_write      [LINKS];
+  logic [27:0] in_key        [LINKS];
   line_t       in_line       [LINKS];
 
   // outbound parse
@@ -106,6 +109,7 @@ module vsw_scoreboard
       fail($sformatf("bench: links %0d and %0d sent one address %0d ticks apart, so its order is free",
                      header_link[key], link, ticks - header_tick[key]));
     header_tick[key]  = ticks;
+    header_time[key]  = $realtime;
     header_link[key]  = link;
     header_write[key] = write;
 
@@ -124,6 +128,7 @@ module vsw_scoreboard
       image[key]                 = write_count;
       write_done[write_count]    = 1'b0;
       in_write[link]             = write_count;
+      in_key[link]               = key;
       in_beats_left[link]        = 4;
       write_count++;
     end else begin
@@ -138,6 +143,7 @@ module vsw_scoreboard
     if (in_beats_left[link] == 0) begin
       write_data[in_write[link]] = in_line[link];
       write_done[in_write[link]] = 1'b1;
+      data_time[in_key[link]]    = $realtime;
     end
   endfunction
 

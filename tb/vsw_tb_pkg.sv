@@ -30,6 +30,7 @@ package vsw_tb_pkg;
     flit_t flit;
     int    gap;
     bit    header;
+    bit    held;
   } send_t;
 
   send_t send_queue [LINKS][$];

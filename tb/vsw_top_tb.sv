@@ -220,6 +220,7 @@ module vsw_top_tb;
   int          wd_stall_pct;
   int          rd_stall_pct;
   logic [3:0]  hold_credits;
+  logic [3:0]  hold_data;
   logic [7:0]  cmd_hold;
   logic [7:0]  wd_hold;
   logic [7:0]  rd_hold;
@@ -249,6 +250,7 @@ module vsw_top_tb;
       .send_stall_pct (send_stall_pct),
       .sink_stall_pct (sink_stall_pct),
       .hold_credits   (hold_credits[link]),
+      .hold_data      (hold_data[link]),
       .rx_vld         (lnk_rx_vld[link]),
       .rx_flit        (lnk_rx_flit[link]),
       .rx_crd         (lnk_rx_crd[link]),
@@ -434,6 +436,7 @@ module vsw_top_tb;
     int         row;
     int         column;
     longint     cycle;
+    realtime    at;
   } command_t;
 
   bit       measure_reads;
@@ -470,7 +473,8 @@ module vsw_top_tb;
           bank = int'(vlt_cmd_bank[vault]);
           if (log_commands)
             command_log[vault].push_back('{op: vlt_cmd_op[vault], bank: bank, row: int'(vlt_cmd_row[vault]),
-                                           column: int'(vlt_cmd_col[vault]), cycle: monitor_ticks});
+                                           column: int'(vlt_cmd_col[vault]), cycle: monitor_ticks,
+                                           at: $realtime});
           case (vlt_cmd_op[vault])
             OP_ACT: begin
               if (measure_spacing && monitor_ticks - bank_pre[vault][bank] < pre_to_act[vault])
@@ -573,19 +577,22 @@ module vsw_top_tb;
     return 4 * (index % 8) + link;
   endfunction
 
-  // hold delays the last data flit by that many more link cycles
+  // hold delays the last data flit by that many more link cycles, and data flits from
+  // held_from on wait while the link's hold_data is set
   task automatic send_tagged(int link, int tag, bit write, int vault, addr_t addr, logic [31:0] data_seed,
-                             int gap, int hold = 0);
+                             int gap, int hold = 0, int held_from = 4);
     line_t line = pattern(data_seed);
     tag_busy[link][tag] = 1'b1;
-    send_queue[link].push_back('{flit: request_header(8'(tag), write, vault, addr), gap: 0, header: 1'b1});
+    send_queue[link].push_back('{flit: request_header(8'(tag), write, vault, addr), gap: 0, header: 1'b1,
+                                 held: 1'b0});
     if (write)
       for (int beat = 0; beat < 4; beat++)
         send_queue[link].push_back('{flit: line[128*beat +: 128], gap: gap + (beat == 3 ? hold : 0),
-                                     header: 1'b0});
+                                     header: 1'b0, held: beat >= held_from});
   endtask
 
-  task automatic issue(int link, bit write, int vault, addr_t addr, int gap = 0, int hold = 0);
+  task automatic issue(int link, bit write, int vault, addr_t addr, int gap = 0, int hold = 0,
+                       int held_from = 4);
     int tag = -1;
     while (tag < 0) begin
       for (int step = 0; step < TAGS; step++) begin
@@ -600,7 +607,7 @@ module vsw_top_tb;
     end
     next_tag[link] = (tag + 1) % TAGS;
     next_seed++;
-    send_tagged(link, tag, write, vault, addr, write ? next_seed : 32'h0, gap, hold);
+    send_tagged(link, tag, write, vault, addr, write ? next_seed : 32'h0, gap, hold, held_from);
   endtask
 
   // ------------------------------------------------------------------ generators
@@ -764,6 +771,7 @@ module vsw_top_tb;
     partner_rst_n = '0;
     vault_rst_n   = 1'b0;
     hold_credits  = '0;
+    hold_data     = '0;
     cmd_hold      = '0;
     wd_hold       = '0;
     rd_hold       = '0;
@@ -1346,7 +1354,12 @@ module vsw_top_tb;
   // ==========================================================================
   // Picker choices
   // ==========================================================================
-  localparam int STARVE_LOW = 2;
+  localparam int STARVE_LOW  = 2;
+
+  // Write offsets of the arrival sweep, in link cycles after the read's ACT. With tRAS
+  // at 31, the miss's PRE can first be chosen near the middle of the range.
+  localparam int RACE_ROUNDS = 3;
+  localparam int RACE_FIRST  = 48;
 
   longint hold_released [VAULTS];
   int     misses_checked = 0;
@@ -1519,11 +1532,303 @@ module vsw_top_tb;
       ahb_write(reg_vault(vault, 'h04), STARVE_RESET);
   endtask
 
+  // ------------------------------------------------------------------ rows opened ahead of write beats
+  // A write arrives with its data flits held at its link from beat held_from on. Its row
+  // must still be opened, after a PRE when the bank is open on another row, and its WR
+  // must wait for the beats. A read of its address, a row hit and a row miss of the same
+  // bank then come on another link, late enough that the write alone can have opened
+  // the row. The waiting write and its dependent read keep the bank open, so the miss's
+  // PRE must follow the WR and both RDs of that row.
+  int early_checked = 0;
+  int held_checked  = 0;
+
+  function automatic int core_cycles(realtime from, realtime to);
+    return int'((to - from) / period_ns);
+  endfunction
+
+  function automatic int first_on_bank(int vault, int bank);
+    foreach (command_log[vault][index])
+      if (command_log[vault][index].bank == bank)
+        return index;
+    return -1;
+  endfunction
+
+  task automatic early_row_round(int vault, int write_link, int other_link, int bank, int row, int held_from);
+    hold_data[write_link] = 1'b1;
+    issue(write_link, 1'b1, vault, make_addr(bank, 10, row), 0, 0, held_from);
+    wait_ticks(30);
+
+    // dependent read, row hit, row miss
+    issue(other_link, 1'b0, vault, make_addr(bank, 10, row));
+    issue(other_link, 1'b0, vault, make_addr(bank, 12, row));
+    issue(other_link, 1'b0, vault, make_addr(bank, 11, row + 1));
+    wait_ticks(40);
+
+    hold_data[write_link] = 1'b0;
+    rounds_running--;
+  endtask
+
+  function automatic realtime last_beat(int vault, addr_t addr);
+    return u_scoreboard.data_time[u_scoreboard.key_of(vault, addr)];
+  endfunction
+
+  function automatic void check_early_row(int vault, int bank, int row, bit reopened);
+    int      opened = find_command(vault, 0, OP_ACT, bank, row, -1);
+    int      closed = find_command(vault, 0, OP_PRE, bank, -1, -1);
+    int      write  = find_command(vault, 0, OP_WR, bank, -1, 10);
+    int      read   = find_command(vault, write + 1, OP_RD, bank, -1, 10);
+    int      hit    = find_command(vault, 0, OP_RD, bank, -1, 12);
+    int      miss   = find_command(vault, opened + 1, OP_PRE, bank, -1, -1);
+    realtime beats  = last_beat(vault, make_addr(bank, 10, row));
+    realtime reads  = u_scoreboard.header_time[u_scoreboard.key_of(vault, make_addr(bank, 10, row))];
+
+    early_checked++;
+    if (opened < 0 || write < 0 || read < 0 || hit < 0 || miss < 0) begin
+      fail($sformatf("early rows: vault %0d bank %0d did not send the write, its read, the hit and the miss",
+                     vault, bank));
+      return;
+    end
+    if (command_log[vault][opened].at >= beats)
+      fail($sformatf("early rows: vault %0d bank %0d row %0d opened %0d clk_core cycles after the write's last beat",
+                     vault, bank, row, core_cycles(beats, command_log[vault][opened].at)));
+
+    // The dependent read's header is the later one at the write's address.
+    if (command_log[vault][opened].at >= reads)
+      fail($sformatf("early rows: vault %0d bank %0d row %0d opened only after reads of the row arrived", vault,
+                     bank, row));
+    if (reopened && (closed < 0 || closed > opened))
+      fail($sformatf("early rows: vault %0d bank %0d was not precharged for the write ahead of its beats", vault,
+                     bank));
+    if (command_log[vault][write].at <= beats)
+      fail($sformatf("early rows: vault %0d WR %0d clk_core cycles before the write's last beat reached the pin",
+                     vault, core_cycles(command_log[vault][write].at, beats)));
+    if (miss < write || miss < read || miss < hit)
+      fail($sformatf("early rows: vault %0d bank %0d precharged while %s on its open row waited", vault, bank,
+                     miss < write ? "a write without its beats" : miss < read ? "a dependent read" : "a row hit"));
+  endfunction
+
+  task automatic early_rows();
+    for (int round = 0; round < 2; round++) begin
+      int row = row_base() + 200 + 2 * round;
+
+      // one write held per link, so two vaults at a time
+      for (int group = 0; group < VAULTS / 2; group++) begin
+        clear_measures();
+        log_commands   = 1'b1;
+        rounds_running = 2;
+        for (int vault = 2 * group; vault < 2 * group + 2; vault++) begin
+          automatic int number = vault;
+          fork
+            early_row_round(number, number % 2, 2 + number % 2, (number + 3) % 8, row, (number + 2 * round) % 4);
+          join_none
+        end
+        while (rounds_running > 0)
+          wait_ticks(1);
+        drain("rows opened ahead of write beats");
+        log_commands = 1'b0;
+
+        for (int vault = 2 * group; vault < 2 * group + 2; vault++)
+          check_early_row(vault, (vault + 3) % 8, row, round == 1);
+      end
+    end
+  endtask
+
+  // ------------------------------------------------------------------ precharge against a waiting write
+  // A row miss waits on tRAS behind the row of an earlier read, and a write to that row
+  // then arrives with its data flits held. Younger row hits of another bank pass the
+  // miss. Under a limit of 255 the write keeps the bank open until its WR. Under a limit
+  // of two the miss is forced after two passes, and its PRE must go out while the write
+  // still waits for its beats.
+  task automatic held_row_round(int vault, int write_link, int other_link, int bank, int row);
+    // both rows open, then the miss
+    issue(other_link, 1'b0, vault, make_addr(bank ^ 4, 20, row));
+    issue(other_link, 1'b0, vault, make_addr(bank, 20, row));
+    wait_ticks(20);
+    issue(other_link, 1'b0, vault, make_addr(bank, 21, row + 1));
+    wait_ticks(4);
+
+    // held write, then younger hits
+    hold_data[write_link] = 1'b1;
+    issue(write_link, 1'b1, vault, make_addr(bank, 22, row), 0, 0, 0);
+    wait_ticks(4);
+    for (int index = 0; index < STARVE_LOW + 1; index++)
+      issue(other_link, 1'b0, vault, make_addr(bank ^ 4, index, row));
+    wait_ticks(100);
+
+    hold_data[write_link] = 1'b0;
+    rounds_running--;
+  endtask
+
+  function automatic void check_held_row(int vault, int bank, int row, bit forced);
+    int      opened = find_command(vault, 0, OP_ACT, bank, row, -1);
+    int      write  = find_command(vault, 0, OP_WR, bank, -1, 22);
+    int      closed = find_command(vault, opened + 1, OP_PRE, bank, -1, -1);
+    realtime beats  = last_beat(vault, make_addr(bank, 22, row));
+
+    held_checked++;
+    if (opened < 0 || write < 0 || closed < 0) begin
+      fail($sformatf("held rows: vault %0d bank %0d did not open the row, precharge it and send the write",
+                     vault, bank));
+      return;
+    end
+    if (forced && (closed > write || command_log[vault][closed].at >= beats))
+      fail($sformatf("held rows: vault %0d bank %0d kept its row for a write without beats against a forced miss",
+                     vault, bank));
+    if (!forced && closed < write)
+      fail($sformatf("held rows: vault %0d bank %0d precharged %0d clk_vault cycles before the WR on its open row",
+                     vault, bank, command_log[vault][write].cycle - command_log[vault][closed].cycle));
+  endfunction
+
+  task automatic held_rows();
+    for (int vault = 0; vault < VAULTS; vault++)
+      program_timing(vault, timing_value(3, 3, 31, 2, 3));
+    for (int forced = 0; forced < 2; forced++) begin
+      int row = row_base() + 210 + 2 * forced;
+      for (int vault = 0; vault < VAULTS; vault++)
+        ahb_write(reg_vault(vault, 'h04), forced ? STARVE_LOW : 255);
+
+      for (int group = 0; group < VAULTS / 2; group++) begin
+        clear_measures();
+        log_commands   = 1'b1;
+        rounds_running = 2;
+        for (int vault = 2 * group; vault < 2 * group + 2; vault++) begin
+          automatic int number = vault;
+          fork
+            held_row_round(number, number % 2, 2 + number % 2, (number + 5) % 8, row);
+          join_none
+        end
+        while (rounds_running > 0)
+          wait_ticks(1);
+        drain("precharge against a waiting write");
+        log_commands = 1'b0;
+
+        for (int vault = 2 * group; vault < 2 * group + 2; vault++)
+          check_held_row(vault, (vault + 5) % 8, row, forced);
+      end
+    end
+    for (int vault = 0; vault < VAULTS; vault++) begin
+      ahb_write(reg_vault(vault, 'h04), STARVE_RESET);
+      program_timing(vault, TIMING_RESET);
+    end
+  endtask
+
+  // ------------------------------------------------------------------ arrival beside a precharge
+  // A row miss waits on tRAS behind the row of an earlier read, and a write to that row
+  // arrives near the cycle in which the miss's PRE can first be chosen. Its header
+  // leaves a set number of link cycles after the read's ACT, a different number in each
+  // vault and round, with the partition's bus otherwise idle. The reads, sent in both
+  // link cycles of a clk_vault cycle, give the shortest delay from a header at the pin
+  // to its first row command at the port, which is the delay of a request chosen in the
+  // cycle its entry is written. A write whose header reached the pin at least that long
+  // before the PRE transferred was in its entry when the PRE was chosen, so it must have
+  // its WR first.
+  typedef struct {
+    int vault;
+    int bank;
+    int gap;
+    bit write_first;
+  } race_t;
+
+  race_t race_results [$];
+  int    row_delays   [$];
+
+  task automatic race_round(int vault, int link, int bank, int row, int offset);
+    wait_ticks(link % 2);
+    @(negedge clk_core);
+    issue(link, 1'b0, vault, make_addr(bank, 20, row));
+
+    // the write's offset counts from the ACT at the port
+    do begin
+      wait_ticks(1);
+      @(negedge clk_core);
+    end while (find_command(vault, 0, OP_ACT, bank, row, -1) < 0);
+    issue(link, 1'b0, vault, make_addr(bank, 21, row + 1));
+
+    wait_ticks(offset);
+    @(negedge clk_core);
+    issue(link, 1'b1, vault, make_addr(bank, 22, row));
+    rounds_running--;
+  endtask
+
+  function automatic void check_race(int vault, int bank, int row);
+    realtime opener = u_scoreboard.header_time[u_scoreboard.key_of(vault, make_addr(bank, 20, row))];
+    realtime header = u_scoreboard.header_time[u_scoreboard.key_of(vault, make_addr(bank, 22, row))];
+    int      first  = first_on_bank(vault, bank);
+    int      opened = find_command(vault, 0, OP_ACT, bank, row, -1);
+    int      write  = find_command(vault, 0, OP_WR, bank, -1, 22);
+    int      closed = find_command(vault, opened + 1, OP_PRE, bank, -1, -1);
+
+    if (first < 0 || opened < 0 || write < 0 || closed < 0) begin
+      fail($sformatf("arrival: vault %0d bank %0d did not open the row, precharge it and send the write", vault,
+                     bank));
+      return;
+    end
+    row_delays.push_back(core_cycles(opener, command_log[vault][first].at));
+    race_results.push_back('{vault: vault, bank: bank, gap: core_cycles(header, command_log[vault][closed].at),
+                             write_first: write < closed});
+  endfunction
+
+  task automatic arrival_sweep();
+    int shortest = 1000;
+    int served   = 0;
+    int closest  = 1000;
+
+    for (int vault = 0; vault < VAULTS; vault++)
+      program_timing(vault, timing_value(3, 3, 31, 2, 3));
+    for (int round = 0; round < RACE_ROUNDS; round++) begin
+      int row  = row_base() + 220 + 2 * round;
+      int bank = round % 8;
+      clear_measures();
+      log_commands   = 1'b1;
+      rounds_running = 4;
+
+      // one vault in each partition
+      for (int index = 0; index < 4; index++) begin
+        automatic int number = index;
+        fork
+          race_round(2 * number, number, bank, row, RACE_FIRST + round + RACE_ROUNDS * number);
+        join_none
+      end
+      while (rounds_running > 0)
+        wait_ticks(1);
+      drain("arrival beside a precharge");
+      log_commands = 1'b0;
+
+      for (int index = 0; index < 4; index++)
+        check_race(2 * index, bank, row);
+    end
+
+    foreach (row_delays[index])
+      if (row_delays[index] < shortest)
+        shortest = row_delays[index];
+    foreach (race_results[index]) begin
+      race_t race = race_results[index];
+      if (race.write_first)
+        served++;
+      else if (shortest - race.gap < closest)
+        closest = shortest - race.gap;
+      if (!race.write_first && race.gap >= shortest)
+        fail($sformatf("arrival: vault %0d bank %0d precharged %0d cycles after the header of a write to its open row",
+                       race.vault, race.bank, race.gap));
+    end
+    $display("arrival: %0d of %0d writes served before the PRE, shortest pin-to-port delay %0d clk_core cycles",
+             served, race_results.size(), shortest);
+    $display("arrival: nearest PRE ahead of a write came %0d clk_core cycles short of that delay", closest);
+    if (served == 0 || served == race_results.size())
+      fail("arrival: every write fell on one side of the PRE, so the sweep missed its choice");
+    for (int vault = 0; vault < VAULTS; vault++)
+      program_timing(vault, TIMING_RESET);
+  endtask
+
   task automatic test_picker();
+    early_rows();
     held_hits();
     blocked_passes();
+    held_rows();
     $display("picker: %0d misses beside waiting hits, %0d dependent reads after their writes", misses_checked,
              forced_checked);
+    $display("picker: %0d writes with rows opened ahead of their beats, %0d rows held by waiting writes",
+             early_checked, held_checked);
   endtask
 
   // ==========================================================================
@@ -2094,6 +2399,7 @@ module vsw_top_tb;
   task automatic finish_run();
     stop_generators();
     hold_credits = '0;
+    hold_data    = '0;
     cmd_hold     = '0;
     wd_hold      = '0;
     rd_hold      = '0;
@@ -2131,6 +2437,7 @@ module vsw_top_tb;
     partner_rst_n = '0;
     vault_rst_n   = 1'b0;
     hold_credits  = '0;
+    hold_data     = '0;
     cmd_hold      = '0;
     wd_hold       = '0;
     rd_hold       = '0;
@@ -2185,6 +2492,7 @@ module vsw_top_tb;
       "order":      test_order();
       "credits":    test_limits();
       "picker":     test_picker();
+      "arrival":    arrival_sweep();
       "test_mode":  test_test_mode();
       "reset_core": test_reset();
       "reset_ahb":  test_ahb_reset();

@@ -224,8 +224,11 @@ module vsw_vq
   always_comb begin
     for (int b = 0; b < NUM_BANKS; b++) begin
       logic [N-1:0] in_bank;
+      // An arrival holds its bank from the edge that writes it, like a
+      // stored entry.
       for (int i = 0; i < N; i++) begin
-        in_bank[i] = valid_q[i] & hit_q[i] & (bank_q[i] == BANK_W'(b));
+        in_bank[i] = (valid_q[i] & hit_q[i] & (bank_q[i] == BANK_W'(b)))
+                   | (alloc[i] & arr_hit & (arr_bank == BANK_W'(b)));
       end
       bank_has_hit[b] = |in_bank;
     end
