@@ -13,56 +13,64 @@ clk_core/2, clk_vault at clk_core/4 and a 250 MHz AHB-Lite register port.
 ![vsw_top after placement](doc/images/vsw_top_placed.png)
 
 The picture shows `vsw_top` after placement (`make top-place`, picture written
-by `flow/common/image.tcl`, run T6 of `runs/runs.rst`): the L outline with the notch at
-the north-east, the four partitions along the south edge and the top logic
-with the eight egress register files by the west edge.
+by `flow/common/image.tcl`, run T10 of `runs/runs.rst`, commit fe2611d with the
+placement stage of 2c79eeb): the L outline with the notch at the north-east,
+the four partitions along the south edge and the top logic with the eight
+egress register files by the west edge. The partition's placement density
+map of run V7 (065bd78) is in `doc/images/vsw_vpair_placed.png`.
 
 ## Targets and results
 
 Figures come from the runs and commits named in the table and are recorded
-in `runs/` (run table `runs/runs.rst`, which gives each run's commit). Timing at placement is at SS with ideal clocks,
-scan flops, clock gates, 5% OCV and the specification's uncertainties;
-clock-tree figures use placement-estimated parasitics and are pre-route.
+in `runs/` (run table `runs/runs.rst`, which gives each run's commit). Timing
+at placement is at SS with ideal clocks, scan flops, clock gates, 5% OCV and
+the specification's uncertainties; clock-tree figures use placement-estimated
+parasitics and "GR" marks global-route parasitics. No figure below comes from
+extracted parasitics yet.
 
-| Target                                   | Specification         | Measured                               | Source (commit)                      |
+| Target                                   | Specification         | Measured                               | Source (run, commit)                 |
 |------------------------------------------|-----------------------|----------------------------------------|--------------------------------------|
-| Link flit rate, each way                 | 100%                  | 100%, also with both directions loaded | testbench test=workload (e4198dc)    |
-| Row-hit read per vault                   | 4 clk_vault cycles    | 4.00                                   | testbench test=workload (e4198dc)    |
-| Partition size                           | about 22,000 cells    | 25,614 placed (NUM_ENTRIES 12)         | runs/sizing.rst (6accc45)            |
-| Top's own size                           | about 18,000 cells    | 43,807 placed                          | runs/runs.rst, run T6                |
-| Partition utilization                    | 54%                   | 52.3% placed, 60.5% after hold repair  | runs/clock-trees.rst (80b5dfd)       |
-| Setup WNS at placement, partition / top  | within 5% (-62 ps)    | +174 ps / +77 ps                       | runs/runs.rst, runs V2 and T6        |
-| clk_core insertion, top / partition sinks| 350 / 595 (450) ps    | 327 / 545 ps                           | runs/runs.rst, run T7                |
-| clk_link / clk_vault insertion           | 420 / 714 ps          | 403 / 540 ps                           | runs T7 and T2                       |
-| Skew per domain, partition / top         | 80 ps                 | 59 and 28 / 46 and 69 ps               | runs V3 and T7                       |
-| Skew across the hierarchy                | 100 ps                | 264 ps (sinks 281 to 545 ps)           | runs/runs.rst, run T7                |
-| Crossing skew, partition / top / across  | 80 / 80 / 100 ps      | 66 / 101 (T7; 79 in T4) / 67 (T4) ps   | runs/runs.rst, runs V3, T4, T7       |
-| SLVT share, top / partition              | at most 35%           | 8.8% / 6.9%                            | `make own-slvt` (97cbf97)            |
+| Link flit rate, each way                 | 100%                  | 100%, also with both directions loaded | testbench test=workload (c58178f)    |
+| Row-hit read per vault                   | 4 clk_vault cycles    | 4.00                                   | testbench test=workload (c58178f)    |
+| Partition size                           | about 22,000 cells    | 25,746 placed (NUM_ENTRIES 12)         | run V7 (065bd78)                     |
+| Top's own size                           | about 18,000 cells    | 44,042 placed, and 11,154 hold buffers after its tree | runs T10 (fe2611d)                  |
+| Partition die / core                     | 54% utilization       | 82.836 x 131.490 um / 81.756 x 130.410 um, 47.8% placed | run V7 (065bd78)        |
+| Top die                                  | L outline, W = 1.4 H  | 373.464 x 266.760 um, notch 130.734 x 106.920 um | run T10 (fe2611d)          |
+| Setup WNS at placement, partition / top  | within 5% (-62 ps)    | +176.5 ps / +79.5 ps                   | runs V7 and T10                      |
+| clk_core insertion, top / partition sinks| 350 / 595 (450) ps    | 367 / 501 ps                           | run T10                              |
+| clk_link / clk_vault insertion           | 420 / 714 ps          | 407 / 544 ps                           | runs T10 and V8                      |
+| Skew per domain, partition / top         | 80 ps                 | 48.7 and 30.7 / 77.5 and 82.0 ps       | runs V8 and T10                      |
+| Skew across the hierarchy                | 100 ps                | about 210 ps (sinks 290 to 501 ps)     | run T10                              |
+| Crossing skew, partition / top           | 80 / 80 ps            | 79.7 / 92.2 ps                         | runs V8 and T10                      |
+| SLVT share, top / partition              | at most 35%           | 8.8% / 7.6%                            | `make own-slvt` (97cbf97), run V7    |
 | Static IR drop                           | 0.5% + 2.5%           | not run                                |                                      |
-| Routing, DRC, LVS, sign-off              | SIGNOFF PASS          | not reached: routing not finished      | runs/runs.rst (V5, T5)               |
+| Routing, DRC, LVS, sign-off              | SIGNOFF PASS          | not reached: no routed database yet    | runs V8, T10                         |
 
 ## State
 
 Closed: the specification, interface and review documents; the Murphi models
 of the vault queue and their three counterexamples as tests; the Python
-reference model; the RTL of both levels; the self-checking testbench (nine
-runs pass, coverage 99.2% at the top and 100% in the partition, mutants 28 of
-30 and 19 of 20 at the top); constraints for both modes at both levels; the
-flow through placement at both levels with setup met; the floorplan and scan
-check; `signoff --early` at both levels; the divider alignment simulation,
-the four-state run and the scan shift simulation through all 24 chains; the
-vault-pin multicycle's proof by flat timing on the real clk_vault (+1,383 ps).
+reference model; the RTL of both levels; the self-checking testbench (twelve
+runs pass, coverage 99.2% at the top, mutants 30 of 30 and 19 of 20 at both
+levels, the two survivors explained in `runs/first-pass.rst`); constraints
+for both modes at both levels; the flow through global routing at both levels
+with setup met; the floorplan and scan check; `signoff --early` at both
+levels; the divider alignment simulation, the four-state run and the scan
+shift simulation through all 24 chains; the vault-pin multicycle's proof by
+flat timing on the real clk_vault (+1,383 ps); `make signoff`, which builds
+both levels to GDS and runs sign-off and the own checks.
 
-Open, and listed in `signoff/pending` and `runs/`: detailed routing of the
-partition has not finished (run V5 fell to 438 router violations in its
-fourth pass and ended before saving; the stage was started again), and the top has not been routed (a
-windowed trial converged from 18,125 to 4,583 violations in two passes), so
-there is no GDS, no hand-off view from a routed database and no whole
-sign-off run at either level, and RTL freeze is not declared. The top's clock
-tree still puts partition sinks at up to 545 ps against the derived 450 ps
-bound, with hold misses left after repair; the partition's utilization is
-60.5% after hold repair against 54%; the top has 43,807 placed cells against
-the estimate of 18,000; IR drop is not run. The design is not signed off.
+Open, and listed in `signoff/pending` and `runs/`: no level has a routed
+database yet. The partition's detailed routing (run V8) is in its third
+pass at 1,804 violations, on the RTL before the vault-queue fix of c58178f,
+so it serves only to show the violation classes of a routed partition; the
+partition must be built again from the fixed RTL. The top's clock tree puts
+partition sinks 135 to 200 ps after its own registers, which leaves about
+1,000 hold misses at FF after hold repair added 11,154 buffers, and the
+top's detailed routing has not been run to the end. Partition utilization
+after routing, IR drop, a whole sign-off run at either level, flat timing on
+extracted parasitics and the RTL freeze are still to come. The design is not
+signed off.
 
 ## Tools
 
@@ -91,6 +99,7 @@ Other targets:
 | `make four-state`          | four-state Icarus run, no unknown control output              |
 | `make scan-shift`          | a pattern through every scan chain of both levels             |
 | `make own`                 | clock insertion and skew, crossing skew, SLVT, utilization, flat timing |
+| `make signoff`             | both levels to GDS, then `signoff run` at each level and the own checks |
 | `make ci-floorplan-check`  | placed partition held to the floorplan and scan targets       |
 
 CI (`make ci`, three targets at a time) took 16 minutes from an empty build
