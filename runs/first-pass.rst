@@ -180,3 +180,16 @@ u_vp3) and 179 to 196 ps (u_vp0, u_vp1), because the clk_core port sits at
 x = 241 um and the branch runs west with repeaters. Closing it needs a
 partition tree with less insertion delay (the gated branches set it) and a
 branch that reaches all four pins at about the same time.
+
+Weaknesses found on the way and not yet mended:
+
+- ``duplicates`` pairs the top's synthesis, clock-tree, placement and
+  detailed-routing scripts with the partition's, and the two GDS stream
+  scripts. One script for both levels would serve in each case, but every
+  such change reruns the stages that read it, so it waits for the next
+  rebuild of both levels.
+- The partition registers its ``rs_`` outputs twice (in ``rsp`` and at the
+  boundary), one cycle more than the latency budget needs.
+- Hold is repaired at FF only. On global-route parasitics the partition had
+  164 hold misses at SS (-43.0 ps) and the top 604 (-143.7 ps), which
+  sign-off judges at both corners.
