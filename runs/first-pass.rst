@@ -145,9 +145,10 @@ Pass  Violations  Time (min)
 1     2,088       60
 ====  ==========  ==========
 
-The third pass was at 1,804 violations at half way when this record was
-written. The machine was shared with the top's routing and a testbench run
-for most of the first two passes.
+The third pass stood at 1,471 violations at 90% when the run was stopped,
+because its RTL predates the vault-queue fix below. The machine was shared
+with the top's routing and testbench runs for most of the first two passes,
+which took nearly two hours together.
 
 6 Testbench
 ===========
@@ -169,7 +170,35 @@ ACT. The bank-hold term now counts the arriving entry (commit c58178f), and
 all twelve runs pass. Run V8 was built from the RTL before the fix, so the
 partition must be built again.
 
-7 Open points
+7 Rebuild on the fixed RTL (runs V9 and T11)
+============================================
+
+The partition was built again from the fixed RTL in a folder of its own
+while V8 was still routing (the build stamps name the default folder, so the
+folder can be moved into place). Synthesis gave 25,120 cells, and the core
+came out at 81.540 x 129.870 um, 48.1% placed. The top was placed and its
+tree built on V9's views.
+
+=========================================  =============  ==========
+Figure at SS                               V9 / T11       Limit
+=========================================  =============  ==========
+Partition clk_core sinks, min / max        240.5 / 273.5
+Partition clk_vault sinks, min / max       314.6 / 350.9
+Partition crossing skew, core to vault     87.7           80
+Partition hold buffers (repair at FF)      3,275
+Partition setup WNS after the tree         +122.1
+Top clk_core sinks, min / max              286.4 / 345.4  350
+Top clk_link sinks, min / max              344.7 / 414.8  420
+Partition clk_core sinks from the top pin  up to 504.8    595 (450)
+Top crossing skew, clk_link to clk_core    -102.9         80
+Top setup WNS after repair                 +21.7
+=========================================  =============  ==========
+
+The partition's clk_core tree came out 17 to 33 ps faster than V8's and its
+clk_vault tree did not, so the crossing skew between them rose to 87.7 ps.
+Its paths have not been read yet.
+
+8 Open points
 =============
 
 The top's registers are clocked at 290 to 367 ps and the partitions' at 400

@@ -25,10 +25,12 @@ T6   8657291  vsw_top    place           +77.0     0         +39.6 SS   n/a     
 T7   8657291  vsw_top    cts             -122.8    -122.8    -112.5 FF  n/a        n/a     35,004 um2, 21%
 V6   065bd78  vsw_vpair  route (global)  n/a       n/a       n/a        not ended  n/a     81.8 x 130.4 um, 48%
 V7   065bd78  vsw_vpair  cts             +134.8    0         +7.8 FF    n/a        n/a     81.8 x 130.4 um, 48%
-V8   fe2611d  vsw_vpair  route           +30.9 GR  0         -43.0 SS   0          1,804   81.8 x 130.4 um, 48%
+V8   fe2611d  vsw_vpair  route           +30.9 GR  0         -43.0 SS   0          1,471   81.8 x 130.4 um, 48%
 T8   065bd78  vsw_top    route (global)  -108.7    -108.7    -98.7 FF   0          n/a     37,728 um2, 19%
 T9   fe2611d  vsw_top    route           +36.1     0         -38.1 FF   0          n/a     37,728 um2, 19%
 T10  fe2611d  vsw_top    route           0 GR      0         -36.2 FF   0          25,046  37,728 um2, 19%
+V9   b68d119  vsw_vpair  cts             +122.1    0         +7.9 FF    n/a        n/a     81.5 x 129.9 um, 48%
+T11  b68d119  vsw_top    cts             +21.7     0         n/a        n/a        n/a     37,728 um2, 19%
 ===  =======  =========  ==============  ========  ========  =========  =========  ======  ==========================
 
 V1 had NUM_ENTRIES = 16 (29,611 placed cells), V2 the chosen 12 (25,614).
@@ -47,16 +49,19 @@ with the current RTL, and T7 its clock tree with hold repair allowed 10% of
 the cells: clk_core top sinks 281 to 327 ps, clk_link 334 to 403 ps, crossing
 skew 63/-101 ps, partition sinks up to 545 ps, 1,638 hold misses left at FF.
 
-V6 to V8 and T8 to T10 are recorded in ``first-pass.rst``. V6 placed the
+V6 to V9 and T8 to T11 are recorded in ``first-pass.rst``. V6 placed the
 core sized at 0.19 um2 per cell at the old density of 0.62 and was stopped
 in global routing. V7 is the same core at density 0.50 with the LVT tree, V8
-the same placement with the SLVT tree. V8's DRC column is the router's count
-in its third pass when this table was written, and its utilization is the
-placed figure. T8 stopped in global routing on GRT-0228 after setup repair.
-T9's detailed routing was stopped when its scan enable was found
-unbuffered. T10 ran with the placement stage of 2c79eeb (scan enable
-buffered) on the other files of fe2611d; its detailed routing was stopped
-at 60% of the first pass (25,046 violations) when the scan inputs' hold
-exception was taken out of the constraints, and the run after it was
-stopped in placement. The top's area is its free area outside the
-partitions and the notch.
+the same placement with the SLVT tree. V8 was built from the RTL before the
+vault-queue fix of c58178f and was stopped in the third pass of detailed
+routing (1,471 violations at 90% of the pass), since it could no longer be
+signed off. Its utilization is the placed figure. V9 is the partition on the
+fixed RTL, built in a folder of its own (``VPAIR_BUILD``), and T11 the top on
+V9's views; both were still running (V9 in global routing, T11 in hold
+repair) when the session ended. T8 stopped in global routing on GRT-0228
+after setup repair. T9's detailed routing was stopped when its scan enable
+was found unbuffered. T10 ran with the placement stage of 2c79eeb (scan
+enable buffered) on the other files of fe2611d; its detailed routing was
+stopped at 60% of the first pass (25,046 violations) when the scan inputs'
+hold exception was taken out of the constraints. The top's area is its free
+area outside the partitions and the notch.

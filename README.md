@@ -34,17 +34,17 @@ extracted parasitics yet.
 | Row-hit read per vault                   | 4 clk_vault cycles    | 4.00                                   | testbench test=workload (c58178f)    |
 | Partition size                           | about 22,000 cells    | 25,746 placed (NUM_ENTRIES 12)         | run V7 (065bd78)                     |
 | Top's own size                           | about 18,000 cells    | 44,042 placed, and 11,154 hold buffers after its tree | runs T10 (fe2611d)                  |
-| Partition die / core                     | 54% utilization       | 82.836 x 131.490 um / 81.756 x 130.410 um, 47.8% placed | run V7 (065bd78)        |
-| Top die                                  | L outline, W = 1.4 H  | 373.464 x 266.760 um, notch 130.734 x 106.920 um | run T10 (fe2611d)          |
+| Partition die / core                     | 54% utilization       | 82.620 x 130.950 um / 81.540 x 129.870 um, 48.1% placed | run V9 (b68d119)        |
+| Top die                                  | L outline, W = 1.4 H  | 373.464 x 266.760 um, notch 130.734 x 106.920 um | run T10 (fe2611d); T11 on V9 |
 | Setup WNS at placement, partition / top  | within 5% (-62 ps)    | +176.5 ps / +79.5 ps                   | runs V7 and T10                      |
-| clk_core insertion, top / partition sinks| 350 / 595 (450) ps    | 367 / 501 ps                           | run T10                              |
-| clk_link / clk_vault insertion           | 420 / 714 ps          | 407 / 544 ps                           | runs T10 and V8                      |
-| Skew per domain, partition / top         | 80 ps                 | 48.7 and 30.7 / 77.5 and 82.0 ps       | runs V8 and T10                      |
-| Skew across the hierarchy                | 100 ps                | about 210 ps (sinks 290 to 501 ps)     | run T10                              |
-| Crossing skew, partition / top           | 80 / 80 ps            | 79.7 / 92.2 ps                         | runs V8 and T10                      |
+| clk_core insertion, top / partition sinks| 350 / 595 (450) ps    | 345 / 505 ps                           | run T11                              |
+| clk_link / clk_vault insertion           | 420 / 714 ps          | 415 / 546 ps                           | runs T11 and V9                      |
+| Skew per domain, partition / top         | 80 ps                 | 33.0 and 36.3 / 59.0 and 70.2 ps       | runs V9 and T11                      |
+| Skew across the hierarchy                | 100 ps                | about 218 ps (sinks 286 to 505 ps)     | run T11                              |
+| Crossing skew, partition / top           | 80 / 80 ps            | 87.7 / 102.9 ps                        | runs V9 and T11                      |
 | SLVT share, top / partition              | at most 35%           | 8.8% / 7.6%                            | `make own-slvt` (97cbf97), run V7    |
 | Static IR drop                           | 0.5% + 2.5%           | not run                                |                                      |
-| Routing, DRC, LVS, sign-off              | SIGNOFF PASS          | not reached: no routed database yet    | runs V8, T10                         |
+| Routing, DRC, LVS, sign-off              | SIGNOFF PASS          | not reached: no routed database yet    | runs V8 to V9, T10 to T11            |
 
 ## State
 
@@ -61,13 +61,14 @@ flat timing on the real clk_vault (+1,383 ps); `make signoff`, which builds
 both levels to GDS and runs sign-off and the own checks.
 
 Open, and listed in `signoff/pending` and `runs/`: no level has a routed
-database yet. The partition's detailed routing (run V8) is in its third
-pass at 1,804 violations, on the RTL before the vault-queue fix of c58178f,
-so it serves only to show the violation classes of a routed partition; the
-partition must be built again from the fixed RTL. The top's clock tree puts
-partition sinks 135 to 200 ps after its own registers, which leaves about
-1,000 hold misses at FF after hold repair added 11,154 buffers, and the
-top's detailed routing has not been run to the end. Partition utilization
+database yet. The partition's detailed routing of run V8 fell from 15,155 to
+1,471 violations over its first three passes, but was built from the RTL
+before the vault-queue fix of c58178f and was stopped; the partition on the
+fixed RTL (run V9) and the top on its views (run T11) had reached global
+routing and hold repair when the session ended. The top's clock tree puts
+partition sinks 135 to 200 ps after its own registers (skew across the
+hierarchy about 218 ps against 100), which cost 11,154 hold buffers in run
+T10 and still left about 1,000 hold misses at FF. Partition utilization
 after routing, IR drop, a whole sign-off run at either level, flat timing on
 extracted parasitics and the RTL freeze are still to come. The design is not
 signed off.
