@@ -191,12 +191,19 @@ Top clk_core sinks, min / max              286.4 / 345.4  350
 Top clk_link sinks, min / max              344.7 / 414.8  420
 Partition clk_core sinks from the top pin  up to 504.8    595 (450)
 Top crossing skew, clk_link to clk_core    -102.9         80
-Top setup WNS after repair                 +21.7
+Top setup WNS after tree repair            +21.7
+Top hold WNS at FF after hold repair       -39.3 (748)
 =========================================  =============  ==========
 
 The partition's clk_core tree came out 17 to 33 ps faster than V8's and its
 clk_vault tree did not, so the crossing skew between them rose to 87.7 ps.
 Its paths have not been read yet.
+
+V9's global routing did not converge as V8's had. It ran 68 extra
+iterations, then relaxed a clock net's rule and started them again, the
+pattern of V6, and was stopped there. Its congestion map has not been read
+yet. T11's hold repair added 11,180 buffers and left 748 misses at FF
+(-39.3 ps) and 530 at SS (-85.9 ps), with setup at +4.7 ps at SS.
 
 8 Open points
 =============

@@ -30,7 +30,7 @@ T8   065bd78  vsw_top    route (global)  -108.7    -108.7    -98.7 FF   0       
 T9   fe2611d  vsw_top    route           +36.1     0         -38.1 FF   0          n/a     37,728 um2, 19%
 T10  fe2611d  vsw_top    route           0 GR      0         -36.2 FF   0          25,046  37,728 um2, 19%
 V9   b68d119  vsw_vpair  cts             +122.1    0         +7.9 FF    n/a        n/a     81.5 x 129.9 um, 48%
-T11  b68d119  vsw_top    cts             +21.7     0         n/a        n/a        n/a     37,728 um2, 19%
+T11  b68d119  vsw_top    cts             +4.7      0         -39.3 FF   n/a        n/a     37,728 um2, 19%
 ===  =======  =========  ==============  ========  ========  =========  =========  ======  ==========================
 
 V1 had NUM_ENTRIES = 16 (29,611 placed cells), V2 the chosen 12 (25,614).
@@ -56,9 +56,11 @@ the same placement with the SLVT tree. V8 was built from the RTL before the
 vault-queue fix of c58178f and was stopped in the third pass of detailed
 routing (1,471 violations at 90% of the pass), since it could no longer be
 signed off. Its utilization is the placed figure. V9 is the partition on the
-fixed RTL, built in a folder of its own (``VPAIR_BUILD``), and T11 the top on
-V9's views; both were still running (V9 in global routing, T11 in hold
-repair) when the session ended. T8 stopped in global routing on GRT-0228
+fixed RTL, built in a folder of its own (``VPAIR_BUILD``) and then moved
+into place, and T11 the top on V9's views. V9's global routing had not
+converged when the session's runs were stopped (see ``first-pass.rst``), and
+T11 was stopped after its hold repair (11,180 buffers, 748 misses left at
+FF). T8 stopped in global routing on GRT-0228
 after setup repair. T9's detailed routing was stopped when its scan enable
 was found unbuffered. T10 ran with the placement stage of 2c79eeb (scan
 enable buffered) on the other files of fe2611d; its detailed routing was

@@ -64,8 +64,9 @@ Open, and listed in `signoff/pending` and `runs/`: no level has a routed
 database yet. The partition's detailed routing of run V8 fell from 15,155 to
 1,471 violations over its first three passes, but was built from the RTL
 before the vault-queue fix of c58178f and was stopped; the partition on the
-fixed RTL (run V9) and the top on its views (run T11) had reached global
-routing and hold repair when the session ended. The top's clock tree puts
+fixed RTL (run V9) was in global routing, which had not converged (68 extra
+iterations, then restarted), and the top on its views (run T11) had finished
+its hold repair when the runs were stopped. The top's clock tree puts
 partition sinks 135 to 200 ps after its own registers (skew across the
 hierarchy about 218 ps against 100), which cost 11,154 hold buffers in run
 T10 and still left about 1,000 hold misses at FF. Partition utilization
