@@ -118,7 +118,7 @@ $(VP)/cts.odb: $(VP)/cts.inputs | $(ALL_LIBS)
 	$(call run_stage,cts_hold,$(OPENROAD) flow/vpair/hold.tcl)
 	$(call corner_reports,cts,none)
 
-ROUTE_VARS := ROUTE_LAYERS FLOW_DONT_USE $(sort $(filter GRT_% DRT_%,$(.VARIABLES)))
+ROUTE_VARS := ROUTE_LAYERS FLOW_DONT_USE $(sort $(filter GRT_%,$(.VARIABLES)))
 
 $(VP)/route.inputs: $(VP)/cts.odb flow/vpair/route.tcl $(CORNER_TCL) $(CONSTRAINTS)/vsw_vpair.func.sdc FORCE
 	$(call record_inputs,$(ROUTE_VARS))
@@ -126,11 +126,17 @@ $(VP)/route.inputs: $(VP)/cts.odb flow/vpair/route.tcl $(CORNER_TCL) $(CONSTRAIN
 $(VP)/grt.odb: $(VP)/route.inputs | $(ALL_LIBS)
 	$(call run_stage,route,$(OPENROAD) flow/vpair/route.tcl)
 
-$(VP)/detail.inputs: $(VP)/grt.odb flow/vpair/detail.tcl $(CORNER_TCL) FORCE
-	$(call record_inputs,$(ROUTE_VARS))
+$(VP)/detail.inputs: $(VP)/grt.odb flow/common/detail.tcl FORCE
+	$(call record_inputs,ROUTE_LAYERS CLOCK_LAYERS DRT_THREADS)
 
-$(VP)/final.odb: $(VP)/detail.inputs | $(ALL_LIBS)
-	$(call run_stage,detail,$(OPENROAD) flow/vpair/detail.tcl)
+$(VP)/droute.odb: $(VP)/detail.inputs
+	$(call run_stage,detail,env STAGE_BUILD=$(VP) $(OPENROAD) flow/common/detail.tcl)
+
+$(VP)/fill.inputs: $(VP)/droute.odb flow/common/fill.tcl FORCE
+	$(call record_inputs,DRT_FILL_CELLS)
+
+$(VP)/final.odb: $(VP)/fill.inputs
+	$(call run_stage,fill,env STAGE_BUILD=$(VP) FILL_CELLS="$(DRT_FILL_CELLS)" $(OPENROAD) flow/common/fill.tcl)
 
 # The register files have no layout in the kit and stay empty cells, which
 # sign-off reads as black boxes.

@@ -116,13 +116,15 @@ CTS_HOLD_BUFFER_PCT := 40
 # ----------------------------------------------------------------------------
 # M2 and M3 carry the pin access, and with a flat 0.25 the detailed router
 # left most of its violations there while M6 stayed nearly empty. Larger
-# adjustments on M2 and M3 move wire up to M4 to M6. M3 above 0.40 overflows,
-# because M5 is the only other vertical layer.
-GRT_ADJUSTMENTS     := M2 0.45 M3 0.40 M4 0.15 M5 0.15 M6 0.10
+# adjustments on M2 and M3 move wire up to M4 to M6. Vertical capacity
+# binds, since M3 and M5 are the only vertical layers: at 0.40 on M3 and
+# 0.15 on M5 global routing converged for one netlist and not for the next
+# (runs V8 and V9), so M3 and the layers above are derated less.
+GRT_ADJUSTMENTS     := M2 0.45 M3 0.35 M4 0.10 M5 0.05 M6 0.05
 GRT_ITERATIONS      := 100
 GRT_SETUP_MARGIN_PS := 10
 DRT_THREADS         := 8
-DRT_FILL_CELLS      := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+DRT_FILL_CELLS      := $(foreach tag,$(VT_TAGS),FILLER_ASAP7_75t_$(tag) FILLERxp5_ASAP7_75t_$(tag))
 
 # ----------------------------------------------------------------------------
 # Layout and views

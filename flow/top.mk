@@ -95,7 +95,7 @@ TOP_CTS_HOLD_BUFFER_PCT := 20
 TOP_GRT_ADJUSTMENT   := 0.0
 TOP_GRT_SETUP_MARGIN_PS := 10
 TOP_DRT_THREADS      := 7
-TOP_FILL_CELLS       := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+TOP_FILL_CELLS       := $(DRT_FILL_CELLS)
 
 export $(filter TOP_% VPAIR_PLACED VPAIR_SDC VPAIR_ABSTRACT VPAIR_TREE VPAIR_TIMING VPAIR_GDS,$(.VARIABLES))
 
@@ -207,7 +207,7 @@ $(TREE_VIEWS)/vsw_vpair_tt.lib: $(TREE_VIEWS)/abstract.inputs | $(SS_LIBS)
 TOP_CORNER_TCL := $(TOP_STAGE_TCL) flow/common/corners.tcl flow/top/corners.tcl
 TOP_ALL_LIBS   := $(SS_LIBS) $(FF_LIBS) $(TT_LIBS)
 TOP_CTS_VARS   := FLOW_DONT_USE $(sort $(filter TOP_CTS_%,$(.VARIABLES)))
-TOP_ROUTE_VARS := $(sort $(filter TOP_GRT_% TOP_DRT_% TOP_FILL_% TOP_ROUTE_% TOP_CLOCK_%,$(.VARIABLES)))
+TOP_ROUTE_VARS := $(sort $(filter TOP_GRT_% TOP_ROUTE_% TOP_CLOCK_%,$(.VARIABLES)))
 
 # $(call top_report,STAGE,CORNER)
 top_report = $(call top_stage,$1_report_$2,env REPORT_STAGE=$1 REPORT_CORNER=$2 $(OPENROAD) flow/top/report.tcl)
@@ -228,11 +228,17 @@ $(TOP_BUILD)/route.inputs: $(TOP_BUILD)/cts.odb flow/top/route.tcl flow/top/repo
 $(TOP_BUILD)/grt.odb: $(TOP_BUILD)/route.inputs | $(TOP_ALL_LIBS)
 	$(call top_stage,route,$(OPENROAD) flow/top/route.tcl)
 
-$(TOP_BUILD)/detail.inputs: $(TOP_BUILD)/grt.odb flow/top/detail.tcl $(TOP_CORNER_TCL) FORCE
-	$(call record_inputs,$(TOP_ROUTE_VARS))
+$(TOP_BUILD)/detail.inputs: $(TOP_BUILD)/grt.odb flow/common/detail.tcl FORCE
+	$(call record_inputs,TOP_ROUTE_LAYERS TOP_CLOCK_LAYERS TOP_DRT_THREADS)
 
-$(TOP_BUILD)/final.odb: $(TOP_BUILD)/detail.inputs | $(TOP_ALL_LIBS)
-	$(call top_stage,detail,$(OPENROAD) flow/top/detail.tcl)
+$(TOP_BUILD)/droute.odb: $(TOP_BUILD)/detail.inputs
+	$(call top_stage,detail,env STAGE_BUILD=$(TOP_BUILD) DRT_THREADS=$(TOP_DRT_THREADS) $(OPENROAD) flow/common/detail.tcl)
+
+$(TOP_BUILD)/fill.inputs: $(TOP_BUILD)/droute.odb flow/common/fill.tcl FORCE
+	$(call record_inputs,TOP_FILL_CELLS)
+
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/fill.inputs | $(TOP_ALL_LIBS)
+	$(call top_stage,fill,env STAGE_BUILD=$(TOP_BUILD) FILL_CELLS="$(TOP_FILL_CELLS)" $(OPENROAD) flow/common/fill.tcl)
 	$(call top_report,final,SS)
 	$(call top_report,final,FF)
 

@@ -12,6 +12,17 @@ open_corner cts SS
 estimate_parasitics -placement
 read_built_constraints func
 
+# The tree builder gives the root net of each of the 230 gated trees a
+# double-spacing rule (474 nets). With them, global routing had not converged
+# after 80 extra iterations and began dropping the rules a net at a time, so
+# they are taken off before routing.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
+
 # Without -allow_congestion the router stops on any overflow.
 foreach {layer adjustment} $::env(GRT_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment

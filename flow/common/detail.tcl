@@ -1,34 +1,31 @@
 # ============================================================================
-# detail.tcl : vsw_top detailed routing and fill
+# detail.tcl : detailed routing of either level
 # ============================================================================
-source flow/top/corners.tcl
-open_top_corner grt SS
+set build   $::env(STAGE_BUILD)
+set reports $build/reports
+read_db $build/grt.odb
 
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
-set_thread_count $::env(TOP_DRT_THREADS)
+# The router takes its layers from set_routing_layers, and reaches the cells'
+# pins on M1. Its report is written after every pass, so that a run stopped
+# early still shows where its violations lie.
+set_routing_layers -signal $::env(ROUTE_LAYERS) -clock $::env(CLOCK_LAYERS)
+set_thread_count $::env(DRT_THREADS)
 detailed_route \
   -output_drc $reports/route_drc.rpt \
   -drc_report_iter_step 1 \
   -verbose 1
-set_thread_count $::env(FLOW_THREADS)
 
 set violations 0
 if {[file exists $reports/route_drc.rpt]} {
   set violations [regexp -all -line {^\s*violation type} [exec cat $reports/route_drc.rpt]]
 }
+check_antennas -report_file $reports/route_antennas.txt
 
 # ----------------------------------------------------------------------------
-# Fill
-# ----------------------------------------------------------------------------
-filler_placement $::env(TOP_FILL_CELLS)
-global_connect
-check_placement -verbose
-check_supplies
-
-# ----------------------------------------------------------------------------
-# Save
+# Summary
 # ----------------------------------------------------------------------------
 set summary [open $reports/route_summary.txt w]
 puts $summary [format "%-26s %10d" "router violations" $violations]
@@ -40,11 +37,12 @@ foreach line [split [exec cat $reports/route_global.txt] \n] {
 close $summary
 puts [exec cat $reports/route_summary.txt]
 
+# ----------------------------------------------------------------------------
+# Save
+# ----------------------------------------------------------------------------
 # A database with router violations is kept under its own name for an ECO.
 if {$violations > 0} {
   write_db $build/route_failed.odb
   error "detailed routing left $violations violations, see $reports/route_drc.rpt"
 }
-write_db      $build/final.odb
-write_def     $build/final.def
-write_verilog $build/final.v
+write_db $build/droute.odb

@@ -1,0 +1,24 @@
+# ============================================================================
+# fill.tcl : filler cells and final database of either level
+# ============================================================================
+set build   $::env(STAGE_BUILD)
+set reports $build/reports
+set_thread_count $::env(FLOW_THREADS)
+read_db $build/droute.odb
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+# The filler placer wants fillers for every threshold-voltage implant in the
+# rows, and stopped with DPL-0050 on the LVT fillers alone.
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+check_supplies
+
+# ----------------------------------------------------------------------------
+# Save
+# ----------------------------------------------------------------------------
+write_db      $build/final.odb
+write_def     $build/final.def
+write_verilog $build/final.v
