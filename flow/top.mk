@@ -90,9 +90,12 @@ TOP_CTS_HOLD_BUFFER_PCT := 20
 # ----------------------------------------------------------------------------
 # Routing and views
 # ----------------------------------------------------------------------------
-# Routing resources are not derated: at 0.25 global routing still had
-# overflow in the band and channels after 26 extra iterations.
-TOP_GRT_ADJUSTMENT   := 0.0
+# The partition's derating, with M7 as M5. Without it (run T11) the detailed
+# router's first pass ended at 39,401 violations, spread over M2 to M5. With
+# it, global routing leaves a few edges at the link pins over after five
+# extra iterations, and none elsewhere.
+TOP_GRT_ADJUSTMENTS  := $(GRT_ADJUSTMENTS) M7 0.05
+TOP_GRT_ITERATIONS   := 100
 TOP_GRT_SETUP_MARGIN_PS := 10
 TOP_DRT_THREADS      := 7
 TOP_FILL_CELLS       := $(DRT_FILL_CELLS)

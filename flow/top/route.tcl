@@ -8,10 +8,12 @@ open_top_corner cts SS
 # Global route
 # ----------------------------------------------------------------------------
 # Without -allow_congestion the router stops on any overflow.
-set_global_routing_layer_adjustment $::env(TOP_ROUTE_LAYERS) $::env(TOP_GRT_ADJUSTMENT)
+foreach {layer adjustment} $::env(TOP_GRT_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 pin_access
 utl::teeFileBegin $reports/route_global.txt
-global_route -congestion_report_file $reports/route_congestion.rpt -verbose
+global_route -congestion_iterations $::env(TOP_GRT_ITERATIONS) -congestion_report_file $reports/route_congestion.rpt -verbose
 utl::teeFileEnd
 
 estimate_parasitics -global_routing
