@@ -132,7 +132,7 @@ $(VP)/detail.inputs: $(VP)/grt.odb flow/common/detail.tcl FORCE
 $(VP)/droute.odb: $(VP)/detail.inputs
 	$(call run_stage,detail,env STAGE_BUILD=$(VP) $(OPENROAD) flow/common/detail.tcl)
 
-$(VP)/fill.inputs: $(VP)/droute.odb flow/common/fill.tcl FORCE
+$(VP)/fill.inputs: $(VP)/droute.odb flow/common/fill.tcl $(STAGE_TCL) FORCE
 	$(call record_inputs,DRT_FILL_CELLS)
 
 $(VP)/final.odb: $(VP)/fill.inputs

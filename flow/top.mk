@@ -237,7 +237,7 @@ $(TOP_BUILD)/detail.inputs: $(TOP_BUILD)/grt.odb flow/common/detail.tcl FORCE
 $(TOP_BUILD)/droute.odb: $(TOP_BUILD)/detail.inputs
 	$(call top_stage,detail,env STAGE_BUILD=$(TOP_BUILD) DRT_THREADS=$(TOP_DRT_THREADS) $(OPENROAD) flow/common/detail.tcl)
 
-$(TOP_BUILD)/fill.inputs: $(TOP_BUILD)/droute.odb flow/common/fill.tcl FORCE
+$(TOP_BUILD)/fill.inputs: $(TOP_BUILD)/droute.odb flow/common/fill.tcl flow/common/open.tcl FORCE
 	$(call record_inputs,TOP_FILL_CELLS)
 
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/fill.inputs | $(TOP_ALL_LIBS)

@@ -1,9 +1,9 @@
 # ============================================================================
 # fill.tcl : filler cells and final database of either level
 # ============================================================================
+source flow/common/open.tcl
 set build   $::env(STAGE_BUILD)
 set reports $build/reports
-set_thread_count $::env(FLOW_THREADS)
 read_db $build/droute.odb
 
 # ----------------------------------------------------------------------------
