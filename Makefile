@@ -159,11 +159,19 @@ VIEWS := $(VP)/views
 $(VP)/views.inputs: $(VP)/final.gds flow/vpair/views.tcl $(CORNER_TCL) $(CONSTRAINTS)/vsw_vpair.func.sdc FORCE
 	$(call record_inputs,)
 
-$(VIEWS)/vsw_vpair.lef: $(VP)/views.inputs | $(ALL_LIBS)
-	@mkdir -p $(VIEWS)
-	$(foreach corner,SS FF TT,$(call run_stage,views_$(corner),env VIEW_CORNER=$(corner) $(OPENROAD) flow/vpair/views.tcl)
-	cp $(VP)/final.spef $(VIEWS)/vsw_vpair_$(shell echo $(corner) | tr A-Z a-z).spef
-	)
+$(VIEWS)/vsw_vpair_ss.lib: $(VP)/views.inputs | $(ALL_LIBS)
+	$(call run_stage,views_SS,env VIEW_CORNER=SS $(OPENROAD) flow/vpair/views.tcl)
+
+$(VIEWS)/vsw_vpair_ff.lib: $(VP)/views.inputs | $(ALL_LIBS)
+	$(call run_stage,views_FF,env VIEW_CORNER=FF $(OPENROAD) flow/vpair/views.tcl)
+
+$(VIEWS)/vsw_vpair_tt.lib: $(VP)/views.inputs | $(ALL_LIBS)
+	$(call run_stage,views_TT,env VIEW_CORNER=TT $(OPENROAD) flow/vpair/views.tcl)
+
+# The slow corner's session writes the LEF and the netlist. Extraction has
+# one corner, so one SPEF serves all three.
+$(VIEWS)/vsw_vpair.lef: $(addprefix $(VIEWS)/vsw_vpair_,ss.lib ff.lib tt.lib)
+	cp $(VP)/final.spef $(VIEWS)/vsw_vpair.spef
 	cp $(CONSTRAINTS)/vsw_vpair.func.sdc $(CONSTRAINTS)/vsw_vpair.shift.sdc $(VIEWS)/
 
 # ----------------------------------------------------------------------------
