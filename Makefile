@@ -120,7 +120,17 @@ $(VP)/cts.odb: $(VP)/cts.inputs | $(ALL_LIBS)
 
 ROUTE_VARS := ROUTE_LAYERS FLOW_DONT_USE $(sort $(filter GRT_%,$(.VARIABLES)))
 
-$(VP)/route.inputs: $(VP)/cts.odb flow/vpair/route.tcl $(CORNER_TCL) $(CONSTRAINTS)/vsw_vpair.func.sdc FORCE
+# Hold is repaired on global routes at FF, and then setup, slew and hold at
+# SS, each corner in a session of its own.
+$(VP)/route_ff.inputs: $(VP)/cts.odb flow/vpair/route_ff.tcl flow/vpair/global_route.tcl $(CORNER_TCL) \
+                       $(CONSTRAINTS)/vsw_vpair.func.sdc FORCE
+	$(call record_inputs,$(ROUTE_VARS))
+
+$(VP)/grt_ff.odb: $(VP)/route_ff.inputs | $(ALL_LIBS)
+	$(call run_stage,route_ff,$(OPENROAD) flow/vpair/route_ff.tcl)
+
+$(VP)/route.inputs: $(VP)/grt_ff.odb flow/vpair/route.tcl flow/vpair/global_route.tcl $(CORNER_TCL) \
+                    $(CONSTRAINTS)/vsw_vpair.func.sdc FORCE
 	$(call record_inputs,$(ROUTE_VARS))
 
 $(VP)/grt.odb: $(VP)/route.inputs | $(ALL_LIBS)
@@ -136,7 +146,7 @@ $(VP)/fill.inputs: $(VP)/droute.odb flow/common/fill.tcl $(STAGE_TCL) FORCE
 	$(call record_inputs,DRT_FILL_CELLS)
 
 $(VP)/final.odb: $(VP)/fill.inputs
-	$(call run_stage,fill,env STAGE_BUILD=$(VP) FILL_CELLS="$(DRT_FILL_CELLS)" $(OPENROAD) flow/common/fill.tcl)
+	$(call run_stage,fill,env STAGE_BUILD=$(VP) FILL_FROM=droute FILL_CELLS="$(DRT_FILL_CELLS)" $(OPENROAD) flow/common/fill.tcl)
 
 # The register files have no layout in the kit and stay empty cells, which
 # sign-off reads as black boxes.
@@ -174,9 +184,18 @@ $(VIEWS)/vsw_vpair.lef: $(addprefix $(VIEWS)/vsw_vpair_,ss.lib ff.lib tt.lib)
 	cp $(VP)/final.spef $(VIEWS)/vsw_vpair.spef
 	cp $(CONSTRAINTS)/vsw_vpair.func.sdc $(CONSTRAINTS)/vsw_vpair.shift.sdc $(VIEWS)/
 
+# Picture of the routed partition, M2 to M6, reduced to 32 colours
+$(VP)/reports/final.png: $(VP)/final.odb flow/common/layout_image.tcl
+	$(call run_stage,final_image,env IMAGE_BUILD=$(VP) IMAGE_LAYERS="M2 M3 M4 M5 M6" IMAGE_WIDTH=420 \
+	  QT_QPA_PLATFORM=offscreen timeout 300 openroad -no_init -no_splash -gui flow/common/layout_image.tcl)
+	convert $@ -colors 32 PNG8:$@
+
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
+.PHONY: vpair-image
+vpair-image: $(VP)/reports/final.png
+
 .PHONY: FORCE vpair-synth vpair-floorplan vpair-pdn vpair-scan vpair-place ci-vpair clean-vpair ci
 .PHONY: vpair-cts vpair-grt vpair-route vpair-final vpair-views vpair
 

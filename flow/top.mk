@@ -241,7 +241,7 @@ $(TOP_BUILD)/fill.inputs: $(TOP_BUILD)/droute.odb flow/common/fill.tcl flow/comm
 	$(call record_inputs,TOP_FILL_CELLS)
 
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/fill.inputs | $(TOP_ALL_LIBS)
-	$(call top_stage,fill,env STAGE_BUILD=$(TOP_BUILD) FILL_CELLS="$(TOP_FILL_CELLS)" $(OPENROAD) flow/common/fill.tcl)
+	$(call top_stage,fill,env STAGE_BUILD=$(TOP_BUILD) FILL_FROM=droute FILL_CELLS="$(TOP_FILL_CELLS)" $(OPENROAD) flow/common/fill.tcl)
 	$(call top_report,final,SS)
 	$(call top_report,final,FF)
 

@@ -205,8 +205,141 @@ pattern of V6, and was stopped there. Its congestion map has not been read
 yet. T11's hold repair added 11,180 buffers and left 748 misses at FF
 (-39.3 ps) and 530 at SS (-85.9 ps), with setup at +4.7 ps at SS.
 
-8 Open points
-=============
+8 Routing on the fixed RTL (runs V10 and T12)
+=============================================
+
+A global route of V9's tree with the old derating, stopped after six extra
+iterations and allowed to end congested, showed where V9 had failed. All but
+five of its 218 overflowing edges were vertical (159 on M5, 54 on M3), and
+161 of the 218 lay in x 0 to 60 um, y 80 to 100 um, at the south end of the
+upper pair of register files::
+
+   M3              259541        192276           74.08%             0 /  2 / 54
+   M5              291151        159262           54.70%             0 /  3 / 159
+
+The register files and their M5 straps at a 2.4 um pitch leave the vertical
+routes there little but M3. Taking the tree's spacing rules off the 474
+clock nets that carried them did not help (54 extra iterations, not
+converged). M3 is now derated at 0.35 and M4 to M6 at 0.10, 0.05 and 0.05,
+and run V10 (V9's tree, routed again) converged after 9 extra iterations.
+
+=================================  ================  ================
+Figure                             V8                V10
+=================================  ================  ================
+Extra global-route iterations      32                9
+M3 / M5 usage, global route        71.8% / 51.6%     67.0% / 50.3%
+Wire length, global route          393,040 um        370,225 um
+Router violations, pass 0          15,155 (45 min)   10,135 (13 min)
+Router violations, pass 1          2,088 (60 min)    1,641 (14 min)
+Passes to 0 violations             not reached       7 (42 min)
+=================================  ================  ================
+
+V10's first fill stopped the stage with DPL-0050 (no fillers for RVTN), since
+only LVT fillers were offered, and the routed database of that stage was
+lost with it. Detailed routing and fill are now stages of their own, shared
+by both levels, and the fill offers fillers of all three threshold voltages.
+The same layer derating, with M7 as M5, was tried on the top: T11's detailed
+routing had ended its first pass at 39,401 violations on global routes with
+no derating, while a derated global route of the same database left four
+overflowing edges at the west-edge link pins after five iterations. Run T12
+is T11's tree routed with it (no overflow after 16 extra iterations, setup
++19.5 ps at SS after repair on global routes, 549 hold misses at SS).
+
+V10 after extraction, from the flow's own reports (sign-off's figures follow
+in section 9):
+
+=========================================  ===============  ==========
+Figure at the corner named                 V10              Limit
+=========================================  ===============  ==========
+Setup WNS, SS                              +19.1 ps         0
+Hold WNS, SS                               -73.9 (2)        0
+Hold WNS, FF                               -30.9 (66)       0
+clk_core sinks, SS, min / max              273.2 / 315.7
+clk_vault sinks, SS, min / max             371.6 / 422.4
+Crossing skew, core to vault, SS           123.6            80
+Max slew misses, SS                        45               0
+Utilization, routed (own-utilization)      55.6%            54%
+=========================================  ===============  ==========
+
+The two misses at SS are rst_core_n into the clk_vault reset synchronizer,
+whose clock reaches it about 95 ps after clk_core's mean, against which the
+port is constrained. Most FF misses are write-port pins of the register
+files (-30.9 ps) and paths of a few ps. The trees are 30 to 50 ps slower on
+extracted parasitics than on placement estimates, which puts the crossing
+skew at 123.6 ps. None of these has been repaired on the routed database
+yet.
+
+9 Partition sign-off (run V10)
+==============================
+
+``make signoff-vpair`` ran the whole of ``signoff run`` on V10 (-j 8, 36
+minutes). Every check ran. The verdict was SIGNOFF FAIL, and most of the
+failures were pending rows that no longer failed (routing, DRC, LVS, grid,
+IR drop, equivalence and the others), which have been taken out of
+``signoff/pending``. Its own lines for the checks that still fail:
+
+.. code-block:: text
+
+   OPEN  structure  fail unread_input: 11 unread inputs not listed under [[allow]] what = "unread_input": cfg_wdata[13], ...
+   OPEN  electrical fail slew/func/SS: 45 pins over; worst place2311/A 0.5811 ns (at most 0.32)
+   OPEN  slack      fail removal/func/SS: -0.073897 ns, rst_core_n to u_vault_reset_sync.meta$_DFF_PN0_/RESETN
+                    fail hold/func/FF: -0.030897 ns, ... to u_vault_b.u_wstore.u_store_lo.u_mem/raddr_in[3]; 64 of 12407 endpoints miss
+                    fail hold/func/TT: -0.008847 ns, ...; 8 of 12407 endpoints miss
+   OPEN  clocks     fail slew/func/TT: 128.73 ps (at most 60), u_vault_a.u_vq.slot_q[5]$_DFFE_PP_/CLK; 11 of 5923 pins over
+   FAIL  sdc        fail input_delay/func: vlta_cmd_rdy, ... [0.3096, 2.31] ns against the pin edge at SS (min at most 0.5, max at least 2.5)
+   OPEN  gatesim    fail final/test=workload: fails from seed2: ... ERROR vault 6 cycle 0: transfer offered while the switch is in reset
+
+The figures that the run recorded (``runs/signoff.csv``, written by
+``signoff run --record``) and some from its report:
+
+=====================================  ==========================  ==========
+Figure                                 V10                         Limit
+=====================================  ==========================  ==========
+Setup slack, func, SS                  +19.1 ps                    0
+Hold slack, func, FF / TT / SS         -30.9 / -35.1 / -73.9 ps    0
+Router violations, DRC violations      0 / 0                       0
+Static IR drop                         0.374% (2.6 mV)             0.5%
+Power, workload activity               21.5 mW
+Utilization                            55.6%                       54%
+clk_core / clk_vault mean arrival, SS  295 / 388 ps
+Clock-pin slew, TT                     128.7 ps                    60
+Lines / branches covered               100% / 100%                 90%
+Mutants killed, all / control          100% / 95%
+=====================================  ==========================  ==========
+
+The TT and SS hold figures are the removal checks on rst_core_n. The DRC
+deck ran on 36 of the die's 126 windows, as the command chooses them, and
+reported no violation beyond the 12,924 markers in rules that stock blocks
+break too.
+
+What each remaining item needs:
+
+- structure: the 11 inputs are the reserved bits of the bank timing register
+  (its mask is 0x00FF_1FFF, and the starvation limit takes bits 7 to 0).
+  They are now listed under ``[[allow]]`` with that reason.
+- slack and electrical: hold and slew were not repaired on routed wires. Run
+  V11 adds a hold repair at FF on global routes (174 misses before it, none
+  after) and slew and hold repair at SS to the route stage, ahead of
+  detailed routing. A repair of the routed database itself was tried and
+  stopped: after an incremental global route, the detailed router reported
+  533,298 violations at 40% of its first pass, since it routed every net
+  again against the old wires.
+- clocks: the slow clock pins are on gated branches whose last net runs long
+  after routing. The tree stage must bound them.
+- sdc: the command measures the vault budgets against clk_vault at its own
+  source pin, the divider's buffer, which trails the clk_core pin by about
+  190 ps at SS. The specification states the budgets against the ideal
+  divided clock at the partition's clock pin, which is what the constraints
+  give (2.5 and 0.5 ns on vclk_vault, a virtual clock with no latency). The
+  row stands as a fault of the command.
+- gatesim: from the second random start, u_vp3's two vaults (6 and 7) offer
+  a transfer while the switch is in reset, in 11 of the 12 runs on the final
+  netlist. test=test_mode, in which test_mode opens the clk_vault gate,
+  passes, as does the synthesized netlist from the same start. The fault
+  has not been found yet, so the RTL is not frozen.
+
+10 Open points
+==============
 
 The top's registers are clocked at 290 to 367 ps and the partitions' at 400
 to 500 ps from the top's pin, so the skew across the hierarchy is far over

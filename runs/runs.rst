@@ -31,6 +31,9 @@ T9   fe2611d  vsw_top    route           +36.1     0         -38.1 FF   0       
 T10  fe2611d  vsw_top    route           0 GR      0         -36.2 FF   0          25,046  37,728 um2, 19%
 V9   b68d119  vsw_vpair  cts             +122.1    0         +7.9 FF    n/a        n/a     81.5 x 129.9 um, 48%
 T11  b68d119  vsw_top    cts             +4.7      0         -39.3 FF   n/a        n/a     37,728 um2, 19%
+V10  957069b  vsw_vpair  final (GDS)     +19.1     0         -73.9 SS   0          0       81.5 x 129.9 um, 55.6%
+T11  75c3579  vsw_top    route (pass 0)  +11.1 GR  0         -102.4 SS  0          39,401  37,728 um2, 19%
+T12  19e65d0  vsw_top    route (pass 0)  +19.5 GR  0         -133.1 SS  0          n/a     37,728 um2, 19%
 ===  =======  =========  ==============  ========  ========  =========  =========  ======  ==========================
 
 V1 had NUM_ENTRIES = 16 (29,611 placed cells), V2 the chosen 12 (25,614).
@@ -67,3 +70,14 @@ enable buffered) on the other files of fe2611d; its detailed routing was
 stopped at 60% of the first pass (25,046 violations) when the scan inputs'
 hold exception was taken out of the constraints. The top's area is its free
 area outside the partitions and the notch.
+
+V10 is V9's tree routed again with M3 and the upper layers derated less
+(``first-pass.rst``, section 8). It is the first partition with a routed
+database, GDS and views, and the first whole sign-off run at either level
+(section 9 there): its figures are sign-off's, on its own extraction, and
+its utilization is the routed one. The second T11 row is its detailed
+routing on global routes without derating, stopped after its first pass.
+T12 is the same tree routed on the partition's derating. Its detailed
+routing was ended by the machine's memory limit at 70% of its first pass
+(16,369 violations then), when a third job had joined the two routers, so
+its DRC column is empty.

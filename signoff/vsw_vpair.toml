@@ -66,3 +66,9 @@ load_ff = 10
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "lock-up latches where a scan chain passes from clk_vault to clk_core flops"
+
+[[allow]]
+what   = "unread_input"
+names  = ["cfg_wdata[13]", "cfg_wdata[14]", "cfg_wdata[15]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]",
+          "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "reserved bits of the bank timing register, which read 0 and hold nothing; the register bus stays 32 bits wide"

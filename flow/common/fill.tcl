@@ -4,7 +4,7 @@
 source flow/common/open.tcl
 set build   $::env(STAGE_BUILD)
 set reports $build/reports
-read_db $build/droute.odb
+read_db $build/$::env(FILL_FROM).odb
 
 # ----------------------------------------------------------------------------
 # Fill

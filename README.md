@@ -16,8 +16,10 @@ The picture shows `vsw_top` after placement (`make top-place`, picture written
 by `flow/common/image.tcl`, run T10 of `runs/runs.rst`, commit fe2611d with the
 placement stage of 2c79eeb): the L outline with the notch at the north-east,
 the four partitions along the south edge and the top logic with the eight
-egress register files by the west edge. The partition's placement density
-map of run V7 (065bd78) is in `doc/images/vsw_vpair_placed.png`.
+egress register files by the west edge. The routed partition of run V10
+(957069b), M2 to M6, is in `doc/images/vsw_vpair_routed.png`
+(`make vpair-image`, written by `flow/common/layout_image.tcl`), and its
+placement density map of run V7 (065bd78) in `doc/images/vsw_vpair_placed.png`.
 
 ## Targets and results
 
@@ -25,8 +27,10 @@ Figures come from the runs and commits named in the table and are recorded
 in `runs/` (run table `runs/runs.rst`, which gives each run's commit). Timing
 at placement is at SS with ideal clocks, scan flops, clock gates, 5% OCV and
 the specification's uncertainties; clock-tree figures use placement-estimated
-parasitics and "GR" marks global-route parasitics. No figure below comes from
-extracted parasitics yet.
+parasitics and "GR" marks global-route parasitics. Figures of run V10 come
+from its whole `signoff run` on extracted parasitics unless marked "flow",
+which marks the flow's own report on its own extraction. Figures that touch
+the register files rest on their typical-only model and are estimates.
 
 | Target                                   | Specification         | Measured                               | Source (run, commit)                 |
 |------------------------------------------|-----------------------|----------------------------------------|--------------------------------------|
@@ -34,44 +38,55 @@ extracted parasitics yet.
 | Row-hit read per vault                   | 4 clk_vault cycles    | 4.00                                   | testbench test=workload (c58178f)    |
 | Partition size                           | about 22,000 cells    | 25,746 placed (NUM_ENTRIES 12)         | run V7 (065bd78)                     |
 | Top's own size                           | about 18,000 cells    | 44,042 placed, and 11,154 hold buffers after its tree | runs T10 (fe2611d)                  |
-| Partition die / core                     | 54% utilization       | 82.620 x 130.950 um / 81.540 x 129.870 um, 48.1% placed | run V9 (b68d119)        |
+| Partition die / core                     | 54% utilization       | 82.620 x 130.950 um / 81.540 x 129.870 um, 55.6% routed | run V10 (957069b)       |
 | Top die                                  | L outline, W = 1.4 H  | 373.464 x 266.760 um, notch 130.734 x 106.920 um | run T10 (fe2611d); T11 on V9 |
 | Setup WNS at placement, partition / top  | within 5% (-62 ps)    | +176.5 ps / +79.5 ps                   | runs V7 and T10                      |
+| Setup / hold, partition, routed          | 0 / 0                 | +19.1 ps SS / -30.9 ps FF (64 endpoints), removal -73.9 ps SS | run V10 (957069b)  |
 | clk_core insertion, top / partition sinks| 350 / 595 (450) ps    | 345 / 505 ps                           | run T11                              |
+| clk_core / clk_vault in the partition    | (from its pin)        | 273 to 316 / 372 to 422 ps SS (flow)   | run V10 (957069b)                    |
 | clk_link / clk_vault insertion           | 420 / 714 ps          | 415 / 546 ps                           | runs T11 and V9                      |
-| Skew per domain, partition / top         | 80 ps                 | 33.0 and 36.3 / 59.0 and 70.2 ps       | runs V9 and T11                      |
+| Skew per domain, partition / top         | 80 ps                 | 42.5 and 50.7 (flow) / 59.0 and 70.2 ps | runs V10 and T11                    |
 | Skew across the hierarchy                | 100 ps                | about 218 ps (sinks 286 to 505 ps)     | run T11                              |
-| Crossing skew, partition / top           | 80 / 80 ps            | 87.7 / 102.9 ps                        | runs V9 and T11                      |
+| Crossing skew, partition / top           | 80 / 80 ps            | 123.6 (flow) / 102.9 ps                | runs V10 and T11                     |
+| Clock-pin slew at TT, partition          | 60 ps                 | 128.7 ps on 11 of 5,923 pins           | run V10 (957069b)                    |
 | SLVT share, top / partition              | at most 35%           | 8.8% / 7.6%                            | `make own-slvt` (97cbf97), run V7    |
-| Static IR drop                           | 0.5% + 2.5%           | not run                                |                                      |
-| Routing, DRC, LVS, sign-off              | SIGNOFF PASS          | not reached: no routed database yet    | runs V8 to V9, T10 to T11            |
+| Static IR drop, partition / top          | 0.5% / 2.5%           | 0.374% / not run                       | run V10 (957069b)                    |
+| Power, partition, workload activity      |                       | 21.5 mW (register files 16.1 mW, estimate) | run V10 (957069b)               |
+| Coverage, lines / branches               | 90% / 90%             | 100% / 100% (partition)                | run V10 (957069b)                    |
+| Routing, DRC, LVS, partition             | no violation          | 0 router violations, DRC clean on the 36 windows checked, LVS clean | run V10 (957069b) |
+| Sign-off                                 | SIGNOFF PASS          | partition SIGNOFF FAIL (gatesim, slack, clocks, electrical, sdc); top not routed | run V10 |
 
 ## State
 
 Closed: the specification, interface and review documents; the Murphi models
 of the vault queue and their three counterexamples as tests; the Python
 reference model; the RTL of both levels; the self-checking testbench (twelve
-runs pass, coverage 99.2% at the top, mutants 30 of 30 and 19 of 20 at both
-levels, the two survivors explained in `runs/first-pass.rst`); constraints
-for both modes at both levels; the flow through global routing at both levels
-with setup met; the floorplan and scan check; `signoff --early` at both
-levels; the divider alignment simulation, the four-state run and the scan
-shift simulation through all 24 chains; the vault-pin multicycle's proof by
-flat timing on the real clk_vault (+1,383 ps); `make signoff`, which builds
-both levels to GDS and runs sign-off and the own checks.
+runs pass, coverage 100% of lines and branches in the partition, mutants
+100% and 95% of control mutants at both levels, the two survivors explained
+in `runs/first-pass.rst`); constraints for both modes at both levels; the
+floorplan and scan check; `signoff --early` at both levels; the divider
+alignment simulation, the four-state run and the scan shift simulation
+through all 24 chains; the vault-pin multicycle's proof by flat timing on
+the real clk_vault (+1,383 ps). The partition is routed with no router
+violation and streamed to GDS, its views are written one corner a session,
+and its first whole sign-off run (run V10) passed routing, DRC, LVS, grid,
+IR drop, equivalence, crossings, coverage and mutants.
 
-Open, and listed in `signoff/pending` and `runs/`: no level has a routed
-database yet. The partition's detailed routing of run V8 fell from 15,155 to
-1,471 violations over its first three passes, but was built from the RTL
-before the vault-queue fix of c58178f and was stopped; the partition on the
-fixed RTL (run V9) was in global routing, which had not converged (68 extra
-iterations, then restarted), and the top on its views (run T11) had finished
-its hold repair when the runs were stopped. The top's clock tree puts
-partition sinks 135 to 200 ps after its own registers (skew across the
-hierarchy about 218 ps against 100), which cost 11,154 hold buffers in run
-T10 and still left about 1,000 hold misses at FF. Partition utilization
-after routing, IR drop, a whole sign-off run at either level, flat timing on
-extracted parasitics and the RTL freeze are still to come. The design is not
+Open, and listed in `signoff/pending` and `runs/first-pass.rst`: the
+partition's gate-level runs on its final netlist fail from one of the three
+random starts (u_vp3's vaults offer a transfer while the switch is in
+reset), which has not been diagnosed, so the RTL is not frozen yet. Its hold
+(-30.9 ps at FF) and slew were not repaired on routed wires; run V11 repairs
+both on global routes ahead of detailed routing. Its clock-pin slew (128.7
+ps at TT against 60) and crossing skew (123.6 ps against 80) need tree
+changes. The command measures the vault budgets against the divider's own
+pin, which the specification does not, and that row stands as a fault of
+the command (`tool:`). The top is not routed: its detailed routing on
+derated global routes (run T12) was ended by the machine's memory limit in
+its first pass, so the top has no GDS, views or sign-off run yet, and flat
+timing has not run on extracted parasitics. The clock across the hierarchy
+stays the main closure item (partition sinks up to 505 ps from the top pin,
+skew across the hierarchy about 218 ps against 100). The design is not
 signed off.
 
 ## Tools
@@ -94,6 +109,8 @@ Other targets:
 |----------------------------|---------------------------------------------------------------|
 | `make vpair-place`         | partition synthesized, floorplanned, gridded, scanned, placed |
 | `make vpair`               | partition through clock tree, routing, extraction, GDS, views |
+| `make vpair-image`         | picture of the routed partition                               |
+| `make signoff-vpair`       | `signoff run` on the partition alone                          |
 | `make top-place`           | top level through placement, with the partition's abstract    |
 | `make top`                 | top level through clock tree, routing, GDS and views          |
 | `make model`               | both Murphi models checked with rumur (outside CI)            |
