@@ -335,11 +335,40 @@ What each remaining item needs:
 - gatesim: from the second random start, u_vp3's two vaults (6 and 7) offer
   a transfer while the switch is in reset, in 11 of the 12 runs on the final
   netlist. test=test_mode, in which test_mode opens the clk_vault gate,
-  passes, as does the synthesized netlist from the same start. The fault
-  has not been found yet, so the RTL is not frozen.
+  passes, as does the synthesized netlist, whose flops start from other
+  values. The same run with a probe on u_vp3 showed the cause: the divider
+  started with its skip flop set and its count at 0, so its gate opened
+  first on the eighth clk_core edge, and the vault outputs, random at
+  power-up and cleared only by a clk_vault edge, stayed set until then. The
+  testbench fails a vault port that offers a transfer more than two vault
+  ticks into the reset. The divider's state is unknown until the first
+  div_sync (specification, section 9.3), so the fix belongs in the RTL: the
+  vault outputs gated by the clk_vault reset, which is asserted
+  asynchronously. It has not been made yet, so the RTL is not frozen.
+
+  The probe printed restart, count and skip from the flops' QN outputs, so
+  they read inverted (restart=1 is no restart):
+
+  .. code-block:: text
+
+     GS 1000 rst=1 sync=0 restart=1 cnt=11 skip=0 ena=0 icg=0 cv=0 cmd=1 wd=0 rd=1
+     GS 2000 rst=0 sync=0 restart=1 cnt=10 skip=0 ena=0 icg=0 cv=0 cmd=1 wd=0 rd=1
+     GS 8000 rst=0 sync=0 restart=1 cnt=01 skip=1 ena=0 icg=0 cv=0 cmd=1 wd=0 rd=1
+     GS 9000 rst=0 sync=0 restart=1 cnt=00 skip=1 ena=1 icg=1 cv=1 cmd=1 wd=0 rd=1
+     9000 ns ERROR vault 6 cycle 0: transfer offered while the switch is in reset
+     GS 11000 rst=0 sync=0 restart=1 cnt=11 skip=1 ena=0 icg=0 cv=0 cmd=0 wd=0 rd=0
 
 10 Open points
 ==============
+
+The top is not routed. T12's detailed routing ran next to V10's routing and
+a trial repair of the routed partition, and the machine's memory limit ended
+it at 70% of its first pass (24 GB of 48, 16,369 violations then), so the
+top has no GDS, views or sign-off run, and flat timing has not run on
+extracted parasitics. The top's router needs the machine to itself, or one
+other job of under 15 GB, and it writes its violation report after every
+pass, so that the next run shows where the first pass leaves its
+violations.
 
 The top's registers are clocked at 290 to 367 ps and the partitions' at 400
 to 500 ps from the top's pin, so the skew across the hierarchy is far over
@@ -348,17 +377,23 @@ to 500 ps from the top's pin, so the skew across the hierarchy is far over
 u_vp3) and 179 to 196 ps (u_vp0, u_vp1), because the clk_core port sits at
 x = 241 um and the branch runs west with repeaters. Closing it needs a
 partition tree with less insertion delay (the gated branches set it) and a
-branch that reaches all four pins at about the same time.
+branch that reaches all four pins at about the same time. The partition's
+extracted trees (clk_core 273 to 316 ps, clk_vault 372 to 422 ps at SS) are
+30 to 50 ps slower than their placement estimates, and its crossing skew
+(123.6 ps) and clock-pin slew (128.7 ps at TT) call for the same tree work.
+
+RTL freeze is not declared: the gate-level failure of section 9 calls for
+an RTL change at the vault outputs.
 
 Weaknesses found on the way and not yet mended:
 
-- ``duplicates`` pairs the top's synthesis, clock-tree, placement and
-  detailed-routing scripts with the partition's, and the two GDS stream
-  scripts. One script for both levels would serve in each case, but every
-  such change reruns the stages that read it, so it waits for the next
-  rebuild of both levels.
+- ``duplicates`` pairs the top's synthesis, clock-tree and placement scripts
+  with the partition's, and the two GDS stream scripts. Detailed routing and
+  fill are now shared. One script for both levels would serve in each of
+  the other cases, but every such change reruns the stages that read it, so
+  it waits for the next rebuild of both levels.
 - The partition registers its ``rs_`` outputs twice (in ``rsp`` and at the
   boundary), one cycle more than the latency budget needs.
-- Hold is repaired at FF only. On global-route parasitics the partition had
-  164 hold misses at SS (-43.0 ps) and the top 604 (-143.7 ps), which
-  sign-off judges at both corners.
+- No stage repairs the routed database itself yet (section 9).
+- The DRC deck of the sign-off command checked 36 of the partition's 126
+  windows in run V10. The others have not been checked.
