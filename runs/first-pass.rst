@@ -331,7 +331,14 @@ What each remaining item needs:
   190 ps at SS. The specification states the budgets against the ideal
   divided clock at the partition's clock pin, which is what the constraints
   give (2.5 and 0.5 ns on vclk_vault, a virtual clock with no latency). The
-  row stands as a fault of the command.
+  row stands as a fault of the command. ``make own-vault-budgets`` stands in
+  for it: it evaluates the constraints with recording stubs for the design
+  commands and holds each of the 24 vault ports of the RTL to those budgets.
+  It passes on the committed constraints and failed, as it should, on a copy
+  with a 2.4 ns maximum input delay::
+
+     vault budgets: FAIL, 8 findings
+       vlta_cmd_rdy: max 2400 on vclk_vault, not 2500 on vclk_vault
 - gatesim: from the second random start, u_vp3's two vaults (6 and 7) offer
   a transfer while the switch is in reset, in 11 of the 12 runs on the final
   netlist. test=test_mode, in which test_mode opens the clk_vault gate,

@@ -131,10 +131,16 @@ endif
 # $(call own_run,LOG,COMMAND)
 own_run = $2 > $1 2>&1 && tail -n 1 $1 || { status=1; grep -h '^FAIL\|^Signal' $1 || true; tail -n 1 $1; };
 
-.PHONY: own own-clock-skew own-crossing-skew own-slvt own-utilization own-flat-timing
+.PHONY: own own-clock-skew own-crossing-skew own-slvt own-utilization own-flat-timing own-vault-budgets
 
 own:
-	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -k own-clock-skew own-crossing-skew own-slvt own-utilization own-flat-timing
+	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -k own-clock-skew own-crossing-skew own-slvt own-utilization own-flat-timing \
+	  own-vault-budgets
+
+# Stands in for sign-off's sdc item on the partition's vault ports, which
+# the command measures against the divider's output pin.
+own-vault-budgets:
+	tclsh $(OWN_TCL)/vault_budgets.tcl $(CONSTRAINTS)/vsw_vpair.func.sdc rtl/vpair/vsw_vpair.sv
 
 own-clock-skew: $(OWN_LIBS_SS) $(OWN_LIBS_FF)
 	@mkdir -p $(OWN_BUILD)/clock

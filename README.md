@@ -97,6 +97,15 @@ OpenSTA, Verilator 5, Icarus Verilog 13, KLayout, the ASAP7 platform of
 OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`, Python 3 with
 docutils, and rumur (Debian) for `make model`.
 
+One item of the command is held to be its own fault and stands in
+`signoff/pending` under a `tool:` reason: its `sdc` check measures the
+partition's vault budgets against clk_vault at the divider's output pin,
+while the specification states them against the ideal divided clock at the
+clk_core pin. `make own-vault-budgets` stands in for it: it evaluates the
+partition's constraints and holds every vault port to those budgets on a
+virtual clock without latency (seen to fail on a copy with a 2.4 ns input
+delay).
+
 ## Use
 
 The test command, which CI runs through `.ci/run`:
@@ -117,7 +126,7 @@ Other targets:
 | `make divider-alignment`   | every divider's first edge against the reference divider      |
 | `make four-state`          | four-state Icarus run, no unknown control output              |
 | `make scan-shift`          | a pattern through every scan chain of both levels             |
-| `make own`                 | clock insertion and skew, crossing skew, SLVT, utilization, flat timing |
+| `make own`                 | clock insertion and skew, crossing skew, SLVT, utilization, flat timing, vault budgets |
 | `make signoff`             | both levels to GDS, then `signoff run` at each level and the own checks |
 | `make ci-floorplan-check`  | placed partition held to the floorplan and scan targets       |
 
