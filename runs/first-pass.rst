@@ -324,6 +324,24 @@ What each remaining item needs:
   stopped: after an incremental global route, the detailed router reported
   533,298 violations at 40% of its first pass, since it routed every net
   again against the old wires.
+  Run V11 did so (eddb7e2). The stage inserted 37 buffers on 22 nets for
+  slew and 10 hold buffers, and the router reached 0 violations in 8
+  passes. On its own extraction the removal misses and most hold misses are
+  gone, but setup now misses and the clock-pin slew is worse, so V11 is no
+  better as a whole and has not been signed off:
+
+  ==================================  ==============  ==============
+  Figure (flow reports)               V10             V11
+  ==================================  ==============  ==============
+  Setup WNS, SS                       +19.1 ps        -14.7 ps (8)
+  Hold WNS, SS                        -73.9 ps (2)    +14.1 ps
+  Hold WNS, FF                        -30.9 ps (66)   -12.1 ps (13)
+  Clock-pin slew, SS                  132.6 ps        207.4 ps
+  Slew misses, SS                     45 pins         32 pins
+  Crossing skew, core to vault, SS    123.6 ps        110.0 ps
+  Utilization, routed                 55.6%           56.2%
+  ==================================  ==============  ==============
+
 - clocks: the slow clock pins are on gated branches whose last net runs long
   after routing. The tree stage must bound them.
 - sdc: the command measures the vault budgets against clk_vault at its own

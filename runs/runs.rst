@@ -34,6 +34,7 @@ T11  b68d119  vsw_top    cts             +4.7      0         -39.3 FF   n/a     
 V10  957069b  vsw_vpair  final (GDS)     +19.1     0         -73.9 SS   0          0       81.5 x 129.9 um, 55.6%
 T11  75c3579  vsw_top    route (pass 0)  +11.1 GR  0         -102.4 SS  0          39,401  37,728 um2, 19%
 T12  19e65d0  vsw_top    route (pass 0)  +19.5 GR  0         -133.1 SS  0          n/a     37,728 um2, 19%
+V11  eddb7e2  vsw_vpair  final (GDS)     -14.7     -58.4     -12.1 FF   0          0       81.5 x 129.9 um, 56.2%
 ===  =======  =========  ==============  ========  ========  =========  =========  ======  ==========================
 
 V1 had NUM_ENTRIES = 16 (29,611 placed cells), V2 the chosen 12 (25,614).
@@ -80,4 +81,7 @@ routing on global routes without derating, stopped after its first pass.
 T12 is the same tree routed on the partition's derating. Its detailed
 routing was ended by the machine's memory limit at 70% of its first pass
 (16,369 violations then), when a third job had joined the two routers, so
-its DRC column is empty.
+its DRC column is empty. V11 is V10's tree with hold repaired at FF and
+slew and hold at SS on global routes before detailed routing; its figures
+are the flow's own reports on its own extraction, and its DRC column is the
+router's count.

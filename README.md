@@ -75,9 +75,14 @@ IR drop, equivalence, crossings, coverage and mutants.
 Open, and listed in `signoff/pending` and `runs/first-pass.rst`: the
 partition's gate-level runs on its final netlist fail from one of the three
 random starts (u_vp3's vaults offer a transfer while the switch is in
-reset), which has not been diagnosed, so the RTL is not frozen yet. Its hold
-(-30.9 ps at FF) and slew were not repaired on routed wires; run V11 repairs
-both on global routes ahead of detailed routing. Its clock-pin slew (128.7
+reset). Its divider can start with its first clk_vault edge eight clk_core
+cycles after power-up, and the vault outputs wait for that edge to take the
+reset; gating them with the asynchronously asserted clk_vault reset is an
+RTL change still to be made, so the RTL is not frozen. Its hold (-30.9 ps
+at FF) and slew were not repaired on routed wires; run V11 repaired both on
+global routes ahead of detailed routing, which left 13 hold misses at FF
+(-12.1 ps) but missed setup by 14.7 ps at SS and raised the clock-pin slew
+to 207 ps, so it was not signed off. Its clock-pin slew (128.7
 ps at TT against 60) and crossing skew (123.6 ps against 80) need tree
 changes. The command measures the vault budgets against the divider's own
 pin, which the specification does not, and that row stands as a fault of
