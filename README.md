@@ -36,7 +36,7 @@ the register files rest on their typical-only model and are estimates.
 |------------------------------------------|-----------------------|----------------------------------------|--------------------------------------|
 | Link flit rate, each way                 | 100%                  | 100%, also with both directions loaded | testbench test=workload (c58178f)    |
 | Row-hit read per vault                   | 4 clk_vault cycles    | 4.00                                   | testbench test=workload (c58178f)    |
-| Partition size                           | about 22,000 cells    | 25,746 placed (NUM_ENTRIES 12)         | run V7 (065bd78)                     |
+| Partition size                           | about 22,000 cells    | 22,603 logic cells, 30,759 placed with tree, hold and tap cells (NUM_ENTRIES 12) | run V10 (957069b) |
 | Top's own size                           | about 18,000 cells    | 44,042 placed, and 11,154 hold buffers after its tree | runs T10 (fe2611d)                  |
 | Partition die / core                     | 54% utilization       | 82.620 x 130.950 um / 81.540 x 129.870 um, 55.6% routed | run V10 (957069b)       |
 | Top die                                  | L outline, W = 1.4 H  | 373.464 x 266.760 um, notch 130.734 x 106.920 um | run T10 (fe2611d); T11 on V9 |
