@@ -21,11 +21,12 @@ export $(filter SYNTH_% FP_% TAP_% PIN_% ROUTE_% CLOCK_% SCAN_% PLACE_% IMAGE_% 
 # A stage's .inputs file holds the hashes of its input files and the values of
 # its settings. It is rewritten only when one of them changes, so a stage
 # reruns on a change of content and never on a touched file.
-# The partition's build folder is written under its default name, so that a
-# folder built elsewhere (VPAIR_BUILD=...) can be moved into place.
+# Both levels' build folders are written under their default names, so that
+# a folder built elsewhere (VPAIR_BUILD=..., TOP_BUILD=...) can be moved into
+# place.
 define record_inputs
 	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE,$^) | sed 's| $(VPAIR_BUILD)/| build/vsw_vpair/|'; \
+	@{ sha256sum $(filter-out FORCE,$^) | sed 's| $(VPAIR_BUILD)/| build/vsw_vpair/|; s| $(TOP_BUILD)/| build/vsw_top/|'; \
 	   $(foreach v,$1,echo '$(v)=$($(v))';) } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F) changed"; fi
 endef

@@ -275,9 +275,11 @@ named clock counted from the pin's transition.
 =====================================  ==========================================
 Event                                  Seen at the ports
 =====================================  ==========================================
-rst_n falls                            each link and vault output is at its reset
-                                       value from the third rising edge of its
-                                       clock
+rst_n falls                            ``vlt*_cmd_vld``, ``vlt*_wd_vld`` and
+                                       ``vlt*_rd_rdy`` are low from the first
+                                       rising edge of clk_core; each other link
+                                       and vault output is at its reset value
+                                       from the third rising edge of its clock
 rst_n low                              no link or vault transfer is accepted or
                                        offered, and rst_n stays low for at least
                                        16 clk_core cycles

@@ -527,7 +527,11 @@ the synchronizers has a synchronous reset or none.
 
 rst_n clears all queues, buffers, credit counters, write slots, counters and
 registers of the switch. While a domain is in reset, no port of it accepts or
-offers a transfer. Release is synchronous in each domain and takes two edges
+offers a transfer. The vault ports' valid and ready outputs (cmd_vld, wd_vld
+and rd_rdy) are gated by the partition's clk_vault reset, whose assertion is
+asynchronous, so they are low from the first clk_core edge after rst_n falls
+(the edge at which the top registers ``rst_core_n``), before any clk_vault
+edge, whatever the divider's state. Release is synchronous in each domain and takes two edges
 of that domain's clock (three if the first synchronizer stage resolves
 late). The partitions leave reset one clk_core cycle after the top's clk_core
 logic, and each clk_vault domain two clk_vault edges after that.

@@ -101,6 +101,14 @@ CTS_BUFFERS      := BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
 CTS_CLUSTER_SIZE := 20
 CTS_CLUSTER_UM   := 30
 
+# A leaf buffer further than this outside its registers' box is moved into it
+# (run V11: a gated branch's buffer 30 um away gave 205 ps of clock slew).
+CTS_LEAF_REACH_UM := 10
+
+# Delay cell on the clk_vault reset synchronizer's own branch of rst_core_n,
+# for its removal check (about 100 ps at SS).
+CTS_RESET_DELAY_CELL := HB4xp67_ASAP7_75t_R
+
 # Delay of one buffer of the tree builder's delay chains at SS
 CTS_DELAY_STEP_PS := 20
 
@@ -123,7 +131,10 @@ CTS_HOLD_BUFFER_PCT := 40
 GRT_ADJUSTMENTS     := M2 0.45 M3 0.35 M4 0.10 M5 0.05 M6 0.05
 GRT_ITERATIONS      := 100
 GRT_SETUP_MARGIN_PS := 10
-GRT_HOLD_MARGIN_PS  := 10
+# Run V11 kept 13 hold misses at FF after extraction (up to 12 ps), several
+# of them below a mislaid clock leaf, and 32 slew misses up to 7% over.
+GRT_HOLD_MARGIN_PS  := 15
+GRT_SLEW_MARGIN_PCT := 10
 DRT_THREADS         := 8
 DRT_FILL_CELLS      := $(foreach tag,$(VT_TAGS),FILLER_ASAP7_75t_$(tag) FILLERxp5_ASAP7_75t_$(tag))
 

@@ -371,6 +371,29 @@ module vsw_top_tb;
   end
 
   // ==========================================================================
+  // Vault handshakes in reset
+  // ==========================================================================
+  // Each partition gates its vault ports' valid and ready outputs with its
+  // clk_vault reset, which is asserted asynchronously, so they are low once the
+  // top has registered the reset at the first clk_core edge after rst_n falls,
+  // whatever the dividers' phase (specification, section 10.1). They are
+  // sampled from the second edge on.
+  int reset_core_edges = 0;
+
+  always @(posedge clk_core) begin
+    if (rst_n) begin
+      reset_core_edges = 0;
+    end else begin
+      reset_core_edges++;
+      if (reset_core_edges >= 2)
+        for (int vault = 0; vault < VAULTS; vault++)
+          if (vlt_cmd_vld[vault] !== 1'b0 || vlt_wd_vld[vault] !== 1'b0 || vlt_rd_rdy[vault] !== 1'b0)
+            fail($sformatf("vault %0d: valid or ready not low at clk_core edge %0d of rst_n (cmd %b wd %b rd %b)",
+                           vault, reset_core_edges, vlt_cmd_vld[vault], vlt_wd_vld[vault], vlt_rd_rdy[vault]));
+    end
+  end
+
+  // ==========================================================================
   // Output phase monitor
   // ==========================================================================
   // A divided-clock port changes only after its clock's rising edge; a change seen at

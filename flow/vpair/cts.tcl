@@ -155,7 +155,97 @@ foreach entry $macro_clocks {
 }
 puts $hung "\nDelay buffers removed ahead of the divider's clock gate: $removed"
 close $hung
+
+# ----------------------------------------------------------------------------
+# Leaf buffers beside their registers
+# ----------------------------------------------------------------------------
+# The tree builder puts a branch's buffers on the branch points of its tree,
+# which for a small gated branch can lie across a register file from the
+# registers. In run V11 a BUFx12 at the foot of u_vault_b's register files
+# drove ten registers 30 to 40 um away through the channel between them, and
+# their clock pins saw 205 ps of slew at TT, where 60 is allowed. A buffer
+# that drives registers alone and stands more than CTS_LEAF_REACH_UM outside
+# the box of their clock pins is moved to the box's centre and legalized.
+proc box_distance {x y box} {
+  lassign $box x0 y0 x1 y1
+  return [expr {max(0, $x0 - $x, $x - $x1) + max(0, $y0 - $y, $y - $y1)}]
+}
+
+set reach [expr {int($::env(CTS_LEAF_REACH_UM) * [$block getDbUnitsPerMicron])}]
+set leaf_moves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set box {}
+  set only_registers 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set inst   [$iterm getInst]
+    set master [$inst getMaster]
+    if {[string match clkload* [$inst getName]]} {
+      continue
+    }
+    if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} {
+      set only_registers 0
+      break
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {![llength $box]} {
+      set box [list $x $y $x $y]
+    } else {
+      lassign $box x0 y0 x1 y1
+      set box [list [expr {min($x0, $x)}] [expr {min($y0, $y)}] [expr {max($x1, $x)}] [expr {max($y1, $y)}]]
+    }
+  }
+  if {!$only_registers || ![llength $box]} {
+    continue
+  }
+  set inst [$driver getInst]
+  lassign [$inst getLocation] u v
+  set before [box_distance $u $v $box]
+  if {$before > $reach} {
+    lassign $box x0 y0 x1 y1
+    $inst setLocation [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
+    lappend leaf_moves [list $inst $net $box $before]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Reset synchronizer branch
+# ----------------------------------------------------------------------------
+# rst_core_n clears the clk_vault reset synchronizer asynchronously, and its
+# release must follow clk_vault's edge there by the removal time. clk_vault
+# reaches the synchronizer about 100 ps after clk_core, so the release missed
+# removal by 74 ps at SS in run V10; in run V11 hold repair padded the port's
+# net ahead of the whole reset tree instead, which cost 135 ps of setup on the
+# synchronous resets. The synchronizer's two pins get a branch of their own
+# through a delay cell, spending some of their 600 ps of recovery slack.
+set sync_pins [get_pins u_vault_reset_sync.*/RESETN]
+if {[llength $sync_pins] != 2} {
+  error "found [llength $sync_pins] reset synchronizer pins, not 2"
+}
+insert_buffer -buffer_cell $::env(CTS_RESET_DELAY_CELL) -net [get_nets -of_objects [lindex $sync_pins 0]] \
+  -load_pins $sync_pins -buffer_name reset_sync_delay -net_name reset_sync_delay_net
 detailed_placement
+
+set moved [open $reports/cts_leaf_moves.txt w]
+puts $moved [format "%-36s %-36s %10s %10s" buffer net "before um" "after um"]
+foreach move $leaf_moves {
+  lassign $move inst net box before
+  lassign [$inst getLocation] u v
+  puts $moved [format "%-36s %-36s %10.1f %10.1f" [$inst getName] [$net getName] \
+    [expr {$before / double([$block getDbUnitsPerMicron])}] \
+    [expr {[box_distance $u $v $box] / double([$block getDbUnitsPerMicron])}]]
+}
+puts $moved "\n[llength $leaf_moves] leaf buffers moved"
+close $moved
 
 # ----------------------------------------------------------------------------
 # Constraints on the built tree

@@ -13,14 +13,16 @@ write_slack_summary $reports/route_global_slack.txt "SS, global route"
 # ----------------------------------------------------------------------------
 # Buffer removal is skipped, so that the hold buffers placed at FF stay.
 # Slew is repaired here too, since routed detours left 18 nets over the
-# limit after extraction in run V10. The reset synchronizer of clk_vault
-# misses removal at SS alone, where its clock lands furthest behind the
-# clk_core mean that its input is constrained to.
+# limit after extraction in run V10, and with a margin, since in run V11
+# extraction read 32 pins up to 21 ps (7%) over the 320 ps that global
+# routing had met. Hold is repaired at SS as well, where the clk_vault reset
+# synchronizer's removal check is tightest (the tree stage gives it a delay
+# cell of its own).
 global_route -start_incremental
 if {[sta::worst_slack_cmd max] < 0} {
   repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN_PS) -skip_buffer_removal -verbose
 }
-repair_design -verbose
+repair_design -slew_margin $::env(GRT_SLEW_MARGIN_PCT) -verbose
 unset_dont_use [get_lib_cells HB*]
 repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN_PS) -verbose
 detailed_placement

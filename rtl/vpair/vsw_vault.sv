@@ -79,6 +79,9 @@ module vsw_vault
   // ==========================================================================
   // Units
   // ==========================================================================
+  logic                            cmd_vld_q;
+  logic                            wd_vld_q;
+  logic                            rd_rdy_q;
   logic [N-1:0]                    valid;
   logic [N-1:0]                    alloc;
   logic [N-1:0]                    blocked;
@@ -238,7 +241,7 @@ module vsw_vault
     .xfer_op     (xfer_op),
     .xfer_bank   (xfer_bank),
     .wr_sent     (wr_sent),
-    .cmd_vld     (cmd_vld),
+    .cmd_vld     (cmd_vld_q),
     .cmd_rdy     (cmd_rdy),
     .cmd_op      (cmd_op),
     .cmd_bank    (cmd_bank),
@@ -272,7 +275,7 @@ module vsw_vault
     .ack_link       (ack_link),
     .ack_take       (ack_take),
     .slot_crd       (slot_crd),
-    .wd_vld         (wd_vld),
+    .wd_vld         (wd_vld_q),
     .wd_rdy         (wd_rdy),
     .wd_data        (wd_data)
   );
@@ -287,7 +290,7 @@ module vsw_vault
     .push_link   (sel_link),
     .rdq_room    (rdq_room),
     .rd_vld      (rd_vld),
-    .rd_rdy      (rd_rdy),
+    .rd_rdy      (rd_rdy_q),
     .rd_data     (rd_data),
     .ack_vld     (ack_vld),
     .ack_tag     (ack_tag),
@@ -299,6 +302,20 @@ module vsw_vault
     .pkt_last    (pkt_last),
     .pkt_rdy     (pkt_rdy)
   );
+
+  // ==========================================================================
+  // Vault port handshakes
+  // ==========================================================================
+  // The valid and ready outputs are gated by the clk_vault reset, whose
+  // assertion is asynchronous, so that no transfer is offered or accepted
+  // from the moment the vault logic enters reset, before the first clk_vault
+  // edge. That matters at power-up, where the divider's first edge can come
+  // eight clk_core cycles late (specification, sections 9.3 and 10.1).
+  // Inside the vault logic the flops themselves form the handshakes; they are
+  // in synchronous reset whenever rst_vault_n is low.
+  assign cmd_vld = cmd_vld_q & rst_vault_n;
+  assign wd_vld  = wd_vld_q  & rst_vault_n;
+  assign rd_rdy  = rd_rdy_q  & rst_vault_n;
 
   // ==========================================================================
   // Credits and events

@@ -100,6 +100,25 @@ module vsw_vpair
     .rst_out_n (rst_vault_n)
   );
 
+  // The vault ports' valid and ready outputs are gated by rst_vault_n
+  // (vsw_vault), so rst_core_n reaches them through the synchronizer's
+  // asynchronous clear, a path that the constraints bound without timing it
+  // as a transfer. Only its assertion can change an output: when rst_core_n
+  // rises, rst_vault_n is still low for two clk_vault edges. This assertion
+  // checks that in every simulation.
+  // It starts judging after the first reset, since the flops' power-up
+  // values mean nothing.
+  logic rst_core_seen;
+  logic rst_core_low_seen;
+
+  always_ff @(posedge clk_core) begin
+    rst_core_seen     <= rst_core_n;
+    rst_core_low_seen <= rst_core_low_seen | ~rst_core_n;
+    if (rst_core_low_seen & rst_core_n & ~rst_core_seen) begin
+      a_vault_reset_held : assert (!rst_vault_n);
+    end
+  end
+
   // ==========================================================================
   // Request bus
   // ==========================================================================
