@@ -82,18 +82,6 @@ set_multicycle_path 3 -hold  -end   -from [get_clocks vclk_vault] -to $vault_pin
 set_multicycle_path 4 -setup -start -through $vault_pins_out -to [get_clocks vclk_vault]
 set_multicycle_path 3 -hold  -start -through $vault_pins_out -to [get_clocks vclk_vault]
 
-# Each partition gates its vault handshakes with its clk_vault reset, so the
-# registered rst_core_n reaches those ports through the reset synchronizer's
-# asynchronous clear, a path that the partition's constraints bound rather
-# than time (its proof is an assertion in vsw_vpair). The partitions' timing
-# views have no such arc; where the partitions are read flat (flat timing),
-# the same bound applies.
-if {[llength [get_cells -quiet u_vp0/*]]} {
-  set vault_handshakes [get_ports {vlt*_cmd_vld vlt*_wd_vld vlt*_rd_rdy}]
-  set_max_delay -ignore_clock_latency -through [get_pins u_vp*/rst_core_n] -to $vault_handshakes 5000
-  set_false_path -hold -through [get_pins u_vp*/rst_core_n] -to $vault_handshakes
-}
-
 # Those inputs are captured by clk_vault, so they carry its setup uncertainty.
 set_clock_uncertainty -setup 150 -from [get_clocks vclk_vault] -to [get_clocks clk_core]
 

@@ -79,13 +79,3 @@ set_input_delay  -clock vclk_vault -min 500  $vault_inputs
 set_output_delay -clock vclk_vault -max 2500 $vault_outputs
 set_output_delay -clock vclk_vault -min 0    $vault_outputs
 
-# The vault ports' valid and ready outputs are gated by the clk_vault reset,
-# so rst_core_n reaches them through its synchronizer's asynchronous clear.
-# Only the assertion can change them: when rst_core_n rises, rst_vault_n stays
-# low for two more clk_vault edges, which the RTL asserts in every simulation
-# (a_vault_reset_held in vsw_vpair). The assertion is asynchronous at the
-# vault controllers, which rst_n resets first, so it is bounded to one
-# clk_vault period, budgets included, and not timed as a transfer.
-set vault_handshakes [get_ports {vlt*_cmd_vld vlt*_wd_vld vlt*_rd_rdy}]
-set_max_delay -ignore_clock_latency -from [get_ports rst_core_n] -to $vault_handshakes 5000
-set_false_path -hold -from [get_ports rst_core_n] -to $vault_handshakes

@@ -102,10 +102,10 @@ module vsw_vpair
 
   // The vault ports' valid and ready outputs are gated by rst_vault_n
   // (vsw_vault), so rst_core_n reaches them through the synchronizer's
-  // asynchronous clear, a path that the constraints bound without timing it
-  // as a transfer. Only its assertion can change an output: when rst_core_n
-  // rises, rst_vault_n is still low for two clk_vault edges. This assertion
-  // checks that in every simulation.
+  // asynchronous clear, an arc that static timing does not follow. Only the
+  // reset's assertion, which is asynchronous anyway, can change an output
+  // that way: when rst_core_n rises, rst_vault_n is still low for two
+  // clk_vault edges. This assertion checks that in every simulation.
   // It starts judging after the first reset, since the flops' power-up
   // values mean nothing.
   logic rst_core_seen;
