@@ -105,6 +105,10 @@ CTS_CLUSTER_UM   := 30
 # (run V11: a gated branch's buffer 30 um away gave 205 ps of clock slew).
 CTS_LEAF_REACH_UM := 10
 
+# Clock gates are sized to this cell ahead of the tree (synthesis maps them
+# to SYNTH_CLOCK_GATE).
+CTS_GATE_CELL := ICGx4_ASAP7_75t_SL
+
 # Delay cell on the clk_vault reset synchronizer's own branch of rst_core_n,
 # for its removal check (about 100 ps at SS).
 CTS_RESET_DELAY_CELL := HB4xp67_ASAP7_75t_R

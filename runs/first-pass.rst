@@ -383,32 +383,107 @@ What each remaining item needs:
      9000 ns ERROR vault 6 cycle 0: transfer offered while the switch is in reset
      GS 11000 rst=0 sync=0 restart=1 cnt=11 skip=1 ena=0 icg=0 cv=0 cmd=0 wd=0 rd=0
 
-10 Open points
+10 Vault handshakes and run V12
+===============================
+
+The gate-level miss of section 9 is answered in the RTL. ``vsw_vault`` now
+gates its three vault handshakes (cmd_vld, wd_vld and rd_rdy) with the
+clk_vault reset, whose assertion is asynchronous, so no vault transfer is
+offered from the moment the vault logic enters reset, before the divider's
+first edge after power-up. Inside the vault logic the flops still form the
+handshakes; they are in synchronous reset whenever rst_vault_n is low. The
+specification (section 10.1) and the interface's reset table say so, and the
+testbench checks the handshakes from the second clk_core edge of rst_n,
+whatever the dividers' phase. A probe built the bench three times with the
+gate taken off one output each; test=reset_core failed each time (28, 13 and
+31 errors for cmd_vld, wd_vld and rd_rdy), and the other runs tried
+(test=random +seed=1, test=workload) passed, as expected, since they assert
+no reset in mid-traffic.
+
+The constraints first bounded the new path from rst_core_n through the
+synchronizer's clear to the handshakes (set_max_delay and set_false_path
+-hold). Sign-off's early run matched neither exception to a path, since
+static timing does not follow a flop's clear-to-output arc, and read the
+5 ns bound as over the 1.25 ns limit for set_max_delay; both were taken out
+(2fa2b88). The path carries only the reset's assertion, which is
+asynchronous at the vault controllers. An assertion in ``vsw_vpair``
+(a_vault_reset_held) checks in every simulation that rst_vault_n is still
+low when rst_core_n rises, so that the release cannot reach a handshake.
+
+The same rebuild took three flow changes, each from a report of V10 or V11:
+
+- The tree stage moves a leaf buffer that stands more than 10 um outside its
+  registers' box into the box and legalizes it. V11's 205 ps clock-pin slew
+  came from a BUFx12 at the foot of u_vault_b's register files driving ten
+  registers 30 to 40 um away, as placed by the tree builder (it was so in
+  the tree database already). V12 moved 32 buffers
+  (``build/vsw_vpair/reports/cts_leaf_moves.txt``).
+- The clk_vault reset synchronizer's two RESETN pins get a branch of their
+  own through a delay cell (HB4xp67). In V11, hold repair had padded the
+  port net ahead of the whole reset tree for the removal check, which cost
+  135 ps on the synchronous resets and made V11's setup miss.
+- Global-route repair keeps a 10% slew margin (V11's extraction read 32 pins
+  up to 7% over) and 15 ps of hold margin.
+
+Run V12 (49d83b6, built in ``build/vsw_vpair_v12`` and moved into place)
+routed to 0 violations. Figures from the flow's own reports on its own
+extraction:
+
+=========================================  ===============  ===============  ==========
+Figure at the corner named                 V10              V12              Limit
+=========================================  ===============  ===============  ==========
+Setup WNS, SS                              +19.1 ps         +71.9 ps         0
+Hold WNS, FF / TT / SS                     -30.9 / -8.8 /   +6.9 / +17.2 /   0
+                                           -73.9 ps         +29.0 ps
+Clock-pin slew, TT                         128.7 ps         52.2 ps          60
+Slew misses, SS                            45               0                0
+clk_core sinks, SS, min / max              273.2 / 315.7    264.8 / 312.7
+clk_vault sinks, SS, min / max             371.6 / 422.4    332.7 / 371.1
+Crossing skew, core to vault, SS           123.6            99.0 (101.1      80
+                                                            vault to core)
+Utilization (own-utilization)              55.6%            56.2%            54%
+SLVT share (own-slvt)                      7.6% (V7)        10.7%            35%
+=========================================  ===============  ===============  ==========
+
+``signoff run signoff/vsw_vpair.toml -j 8 --record`` ran every check on V12
+(28 minutes, on 2fa2b88's files). Every check that had failed on V10 now
+passes: gatesim (all 25 items, the final netlist from all four starts
+included), slack (setup +71.9 ps at SS, hold +6.9 ps at FF, no removal
+miss), clocks (clock-pin slew and port skew) and electrical. The command
+failed them only because their pending rows no longer failed, and the rows
+have been taken out. The vault budgets stay a ``tool:`` row, tried again on
+this run: the command still measures them against clk_vault at the
+divider's buffer ([0.3537, 2.354] ns in and [0.1463, 2.646] ns out at SS).
+DRC ran on 36 of the 126 windows again, with 13,080 markers in the 14 rules
+that stock blocks break too. Mutants passed the bars with one survivor:
+bit 28 of a vault's read counter stuck at 0 (``vsw_vpair_cfg``), which only
+2^28 reads would show; the counter is read-only and cleared only by reset,
+so no test within the bench's 40 seconds reaches it, and it stays a
+survivor, listed below. The run's figures are in ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   FAIL  gatesim      24 of 25 items passed
+         fail pending/*: nothing fails under the pending row vsw_vpair:gatesim: remove the row
+   FAIL  slack        48 of 49 items passed
+         fail pending/*: nothing fails under the pending row vsw_vpair:slack: remove the row
+   OPEN  sdc          20 of 22 items passed
+         fail input_delay/func: vlta_cmd_rdy, ... [0.3537, 2.354] ns against the pin edge at SS
+         fail output_delay/func: vlta_cmd_bank[0], ... [0.1463, 2.646] ns against the pin edge at SS
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+         note: survivor 101 (control): rtl/vpair/vsw_vpair_cfg.sv:93: bit 28 of the value after
+               'reads[vault] <= reads[vault] + 32'd1;' stuck at 0
+   figures: synth_cells=25167 die_area_um2=10848 core_area_um2=10619 power_mw=21.643
+            setup_slack_ns=0.071866 hold_slack_ns=0.006934
+
+The partition's die grew with its netlist to 82.674 x 131.220 um (core
+81.594 x 130.140 um), and the top's runs from T13 on use it.
+
+11 Open points
 ==============
 
-The top is not routed. T12's detailed routing ran next to V10's routing and
-a trial repair of the routed partition, and the machine's memory limit ended
-it at 70% of its first pass (24 GB of 48, 16,369 violations then), so the
-top has no GDS, views or sign-off run, and flat timing has not run on
-extracted parasitics. The top's router needs the machine to itself, or one
-other job of under 15 GB, and it writes its violation report after every
-pass, so that the next run shows where the first pass leaves its
-violations.
-
-The top's registers are clocked at 290 to 367 ps and the partitions' at 400
-to 500 ps from the top's pin, so the skew across the hierarchy is far over
-100 ps, and hold repair at the top stops at its 20% buffer limit with about
-1,000 misses at FF. The partitions' pins are reached at 135 ps (u_vp2,
-u_vp3) and 179 to 196 ps (u_vp0, u_vp1), because the clk_core port sits at
-x = 241 um and the branch runs west with repeaters. Closing it needs a
-partition tree with less insertion delay (the gated branches set it) and a
-branch that reaches all four pins at about the same time. The partition's
-extracted trees (clk_core 273 to 316 ps, clk_vault 372 to 422 ps at SS) are
-30 to 50 ps slower than their placement estimates, and its crossing skew
-(123.6 ps) and clock-pin slew (128.7 ps at TT) call for the same tree work.
-
-RTL freeze is not declared: the gate-level failure of section 9 calls for
-an RTL change at the vault outputs.
+TOP_OPEN_POINTS
 
 Weaknesses found on the way and not yet mended:
 

@@ -35,6 +35,7 @@ V10  957069b  vsw_vpair  final (GDS)     +19.1     0         -73.9 SS   0       
 T11  75c3579  vsw_top    route (pass 0)  +11.1 GR  0         -102.4 SS  0          39,401  37,728 um2, 19%
 T12  19e65d0  vsw_top    route (pass 0)  +19.5 GR  0         -133.1 SS  0          n/a     37,728 um2, 19%
 V11  eddb7e2  vsw_vpair  final (GDS)     -14.7     -58.4     -12.1 FF   0          0       81.5 x 129.9 um, 56.2%
+V12  49d83b6  vsw_vpair  final (GDS)     +71.9     0         +6.9 FF    0          0       81.6 x 130.1 um, 56.2%
 ===  =======  =========  ==============  ========  ========  =========  =========  ======  ==========================
 
 V1 had NUM_ENTRIES = 16 (29,611 placed cells), V2 the chosen 12 (25,614).
@@ -85,3 +86,12 @@ its DRC column is empty. V11 is V10's tree with hold repaired at FF and
 slew and hold at SS on global routes before detailed routing; its figures
 are the flow's own reports on its own extraction, and its DRC column is the
 router's count.
+
+V12 is the partition rebuilt from synthesis on the RTL that gates the vault
+handshakes with the clk_vault reset, with leaf buffers moved beside their
+registers and the reset synchronizer's own delay branch in the tree stage
+(``first-pass.rst``, section 10). It was built in a folder of its own and
+moved into place. Its stages up to detailed routing read constraints with
+two exceptions that matched no path, which 2fa2b88 removed before its
+extraction, reports and views; its figures are sign-off's (whole run on
+2fa2b88).

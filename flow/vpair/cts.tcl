@@ -8,6 +8,26 @@ read_constraints func
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
+# Clock gates sized for the tree
+# ----------------------------------------------------------------------------
+# Synthesis maps every clock gate to SYNTH_CLOCK_GATE (ICGx1, RVT). Behind
+# those weak gates the gated branches set the tree's insertion delay, and
+# the tree builder delays the ungated registers to meet them. Upsized ahead
+# of the tree, a trial on run V12's placement read clk_core at 229 to 265 ps
+# (from 248 to 296) and the core-to-vault crossing skew at 62 ps (from 87)
+# at SS on placement estimates, with ICGx4 SLVT; ICGx6p67DC read 85 ps. The
+# divider's own gate stays as the RTL instantiates it.
+set gate_master [[ord::get_db] findMaster $::env(CTS_GATE_CELL)]
+set sized 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $::env(SYNTH_CLOCK_GATE) && ![string match *.u_cell [$inst getName]]} {
+    $inst swapMaster $gate_master
+    incr sized
+  }
+}
+puts "Clock gates sized to $::env(CTS_GATE_CELL): $sized"
+
+# ----------------------------------------------------------------------------
 # Register file clocks off the tree
 # ----------------------------------------------------------------------------
 # The tree builder gives macros a tree of their own, which clocks them well
