@@ -483,7 +483,36 @@ The partition's die grew with its netlist to 82.674 x 131.220 um (core
 11 Open points
 ==============
 
-TOP_OPEN_POINTS
+The top is routed once, as run T13 (top from synthesis on V12's abstract and
+tree views, built in ``build/vsw_top_t13``). Its global route has no
+overflow, setup +13.2 ps at SS after repair on global routes and 570 hold
+misses at SS (-134.7 ps). Its detailed routing ended its first pass at
+25,233 violations after 78 minutes with 7 threads, and its second pass held
+28 to 29 GB, so it shares the machine with nothing larger than a few GB.
+T12's detailed routing on the same floorplan and V11's views was stopped at
+80% of its first pass (16,464 violations then) to leave T13 the memory; the
+V13 partition run (V12 with clock gates sized for the tree) was stopped in
+its detailed routing for the same reason and is to be run again. Until the
+top is routed, filled and streamed, it has no GDS, views or sign-off run,
+and flat timing has not run on extracted parasitics.
+
+The clock across the hierarchy stays the main closure item. The partition's
+own trees are now faster (V12 on sign-off's extraction: clk_core 216 to 264
+ps and clk_vault 284 to 323 ps at SS from its pin, with the driving cell
+left out), but T13's tree reaches the partitions' pins at 135 to 196 ps,
+u_vp0 and u_vp1 about 60 ps after u_vp2 and u_vp3, and the top's own
+registers at 279 to 362 ps (placement estimates). The top's hold misses
+come from that: a partition input's hold requirement in its view is about
+220 ps at SS, since its boundary registers sit behind its own tree. Closing
+it needs a partition tree with less insertion delay (the clock gates sized
+in V13 take 17 ps off the mean and 31 ps off the latest sink on placement
+estimates) and a top branch that reaches all four pins together and early.
+The partition's core-to-vault crossing skew (99.0 ps on V12's flow
+extraction, 62.3 ps on V13's placement estimates) is the other open figure
+of its trees.
+
+The partition's whole run passes every check but the vault-budget tool row
+(section 10).
 
 Weaknesses found on the way and not yet mended:
 
@@ -496,4 +525,37 @@ Weaknesses found on the way and not yet mended:
   boundary), one cycle more than the latency budget needs.
 - No stage repairs the routed database itself yet (section 9).
 - The DRC deck of the sign-off command checked 36 of the partition's 126
-  windows in run V10. The others have not been checked.
+  windows in runs V10 and V12. The others have not been checked.
+- Mutant 101 of the partition's draw (bit 28 of a vault's read counter stuck
+  at 0) survives: the counter is read-only and cleared only by reset, so
+  only 2^28 reads would show it, which no run within the bench's 40 seconds
+  reaches. It has no better test.
+- Static timing does not follow the reset synchronizer's clear-to-output
+  arc, so the path from rst_core_n to the vault handshakes (section 10) is
+  untimed; only its release is checked, by the RTL assertion in simulation.
+
+12 RTL freeze
+=============
+
+The RTL is frozen at 2fa2b88: the vault handshake gate of section 10 was the
+last change that the runs called for (V12's gate-level runs pass from all
+four starts), and coverage, at 100% of lines and branches in the partition,
+is checked in CI (``make ci`` runs coverage at both levels). A later RTL
+change needs a reason from a report, a review or a failing test, and is
+recorded here with it.
+
+Die, cores and utilization at freeze:
+
+================  =============================  ==================================  =====================
+Level             Die (um)                       Core (um)                           Utilization
+================  =============================  ==================================  =====================
+vsw_vpair         82.674 x 131.220 (10,848 um2)  81.594 x 130.140 (10,619 um2)       56.2% routed (V12)
+vsw_top           372.708 x 266.220 bounding     372.708 x 265.680, rows outside     23.3% after the tree
+                  box, L with a 130.464 x        the partitions and the notch        (T13)
+                  106.650 notch (85,308 um2)     37,568 um2
+================  =============================  ==================================  =====================
+
+The partition's figure is own-utilization's on V12's final database (cell
+area 5,968.6 um2 over 10,618.6 um2 of free area); the top's is the same
+script on T13's tree database (8,761.3 um2 over 37,567.8 um2), with the four
+partitions outside its free area.

@@ -16,8 +16,8 @@ The picture shows `vsw_top` after placement (`make top-place`, picture written
 by `flow/common/image.tcl`, run T10 of `runs/runs.rst`, commit fe2611d with the
 placement stage of 2c79eeb): the L outline with the notch at the north-east,
 the four partitions along the south edge and the top logic with the eight
-egress register files by the west edge. The routed partition of run V10
-(957069b), M2 to M6, is in `doc/images/vsw_vpair_routed.png`
+egress register files by the west edge. The routed partition of run V12
+(49d83b6), M2 to M6, is in `doc/images/vsw_vpair_routed.png`
 (`make vpair-image`, written by `flow/common/layout_image.tcl`), and its
 placement density map of run V7 (065bd78) in `doc/images/vsw_vpair_placed.png`.
 
@@ -29,70 +29,72 @@ at placement is at SS with ideal clocks, scan flops, clock gates, 5% OCV and
 the specification's uncertainties; clock-tree figures use placement-estimated
 parasitics and "GR" marks global-route parasitics. Figures of run V10 come
 from its whole `signoff run` on extracted parasitics unless marked "flow",
-which marks the flow's own report on its own extraction. Figures that touch
+which marks the flow's own report on its own extraction; those of run V12
+come from its whole `signoff run` (on 2fa2b88) in the same way. Figures that touch
 the register files rest on their typical-only model and are estimates.
 
 | Target                                   | Specification         | Measured                               | Source (run, commit)                 |
 |------------------------------------------|-----------------------|----------------------------------------|--------------------------------------|
 | Link flit rate, each way                 | 100%                  | 100%, also with both directions loaded | testbench test=workload (c58178f)    |
 | Row-hit read per vault                   | 4 clk_vault cycles    | 4.00                                   | testbench test=workload (c58178f)    |
-| Partition size                           | about 22,000 cells    | 22,603 logic cells, 30,759 placed with tree, hold and tap cells (NUM_ENTRIES 12) | run V10 (957069b) |
+| Partition size                           | about 22,000 cells    | 25,167 cells synthesized, 31,479 in the final database with tree, hold and tap cells (NUM_ENTRIES 12) | run V12 (49d83b6) |
 | Top's own size                           | about 18,000 cells    | 44,042 placed, and 11,154 hold buffers after its tree | runs T10 (fe2611d)                  |
-| Partition die / core                     | 54% utilization       | 82.620 x 130.950 um / 81.540 x 129.870 um, 55.6% routed | run V10 (957069b)       |
-| Top die                                  | L outline, W = 1.4 H  | 373.464 x 266.760 um, notch 130.734 x 106.920 um | run T10 (fe2611d); T11 on V9 |
+| Partition die / core                     | 54% utilization       | 82.674 x 131.220 um / 81.594 x 130.140 um, 56.2% routed | run V12 (49d83b6)       |
+| Top die                                  | L outline, W = 1.4 H  | 372.708 x 266.220 um, notch 130.464 x 106.650 um, 23.3% after the tree | run T13 (49d83b6) |
 | Setup WNS at placement, partition / top  | within 5% (-62 ps)    | +176.5 ps / +79.5 ps                   | runs V7 and T10                      |
-| Setup / hold, partition, routed          | 0 / 0                 | +19.1 ps SS / -30.9 ps FF (64 endpoints), removal -73.9 ps SS | run V10 (957069b)  |
-| clk_core insertion, top / partition sinks| 350 / 595 (450) ps    | 345 / 505 ps                           | run T11                              |
-| clk_core / clk_vault in the partition    | (from its pin)        | 273 to 316 / 372 to 422 ps SS (flow)   | run V10 (957069b)                    |
+| Setup / hold, partition, routed          | 0 / 0                 | +71.9 ps SS / +6.9 ps FF, no removal miss | run V12 (49d83b6)                 |
+| clk_core insertion, top / partition sinks| 350 / 595 (450) ps    | 362 / about 460 ps (top pins at 135 to 196 ps plus V12's 264) | run T13 tree (placement estimates) |
+| clk_core / clk_vault in the partition    | (from its pin)        | 216 to 264 / 284 to 323 ps SS (own-clock-skew, driving cell left out) | run V12 (49d83b6) |
 | clk_link / clk_vault insertion           | 420 / 714 ps          | 415 / 546 ps                           | runs T11 and V9                      |
-| Skew per domain, partition / top         | 80 ps                 | 42.5 and 50.7 (flow) / 59.0 and 70.2 ps | runs V10 and T11                    |
-| Skew across the hierarchy                | 100 ps                | about 218 ps (sinks 286 to 505 ps)     | run T11                              |
-| Crossing skew, partition / top           | 80 / 80 ps            | 123.6 (flow) / 102.9 ps                | runs V10 and T11                     |
-| Clock-pin slew at TT, partition          | 60 ps                 | 128.7 ps on 11 of 5,923 pins           | run V10 (957069b)                    |
-| SLVT share, top / partition              | at most 35%           | 8.8% / 7.6%                            | `make own-slvt` (97cbf97), run V7    |
-| Static IR drop, partition / top          | 0.5% / 2.5%           | 0.374% / not run                       | run V10 (957069b)                    |
-| Power, partition, workload activity      |                       | 21.5 mW (register files 16.1 mW, estimate) | run V10 (957069b)               |
-| Coverage, lines / branches               | 90% / 90%             | 100% / 100% (partition)                | run V10 (957069b)                    |
-| Routing, DRC, LVS, partition             | no violation          | 0 router violations, DRC clean on the 36 windows checked, LVS clean | run V10 (957069b) |
-| Sign-off                                 | SIGNOFF PASS          | partition SIGNOFF FAIL (gatesim, slack, clocks, electrical, sdc); top not routed | run V10 |
+| Skew per domain, partition / top         | 80 ps                 | 47.9 and 38.3 (own-clock-skew) / 82.4 and 56.4 ps | runs V12 and T13 (tree)   |
+| Skew across the hierarchy                | 100 ps                | about 180 ps (sinks 279 to about 460 ps) | run T13 tree with V12              |
+| Crossing skew, partition / top           | 80 / 80 ps            | 99.0 core to vault, 101.1 vault to core (flow) / 102.9 ps | runs V12 and T11  |
+| Clock-pin slew at TT, partition          | 60 ps                 | 52.2 ps (flow); sign-off's clocks check passes | run V12 (49d83b6)            |
+| SLVT share, top / partition              | at most 35%           | 7.0% / 10.7%                           | `make own-slvt`: runs T13 (tree) and V12 |
+| Static IR drop, partition / top          | 0.5% / 2.5%           | 0.374% (VSS) / not run                 | run V12 (49d83b6)                    |
+| Power, partition, workload activity      |                       | 21.6 mW (register files estimated)     | run V12 (49d83b6)                    |
+| Coverage, lines / branches               | 90% / 90%             | 100% / 100% (partition, 495 lines, 222 branches) | run V12 (49d83b6)         |
+| Routing, DRC, LVS, partition             | no violation          | 0 router violations, DRC clean on the 36 windows checked, LVS clean | run V12 (49d83b6) |
+| Sign-off                                 | SIGNOFF PASS          | partition: every check passes but sdc (tool row), verdict FAIL on four pending rows then removed; top not routed | run V12 (2fa2b88) |
 
 ## State
+
+RTL freeze is declared at 2fa2b88 (`runs/first-pass.rst`, section 12, with
+the dies, cores and utilization): later RTL changes need a reason from a
+report, a review or a failing test.
 
 Closed: the specification, interface and review documents; the Murphi models
 of the vault queue and their three counterexamples as tests; the Python
 reference model; the RTL of both levels; the self-checking testbench (twelve
 runs pass, coverage 100% of lines and branches in the partition, mutants
-100% and 95% of control mutants at both levels, the two survivors explained
-in `runs/first-pass.rst`); constraints for both modes at both levels; the
+pass the bars at both levels, the survivors explained in
+`runs/first-pass.rst`); constraints for both modes at both levels; the
 floorplan and scan check; `signoff --early` at both levels; the divider
 alignment simulation, the four-state run and the scan shift simulation
 through all 24 chains; the vault-pin multicycle's proof by flat timing on
-the real clk_vault (+1,383 ps). The partition is routed with no router
-violation and streamed to GDS, its views are written one corner a session,
-and its first whole sign-off run (run V10) passed routing, DRC, LVS, grid,
-IR drop, equivalence, crossings, coverage and mutants.
+the real clk_vault (+1,383 ps). The partition (run V12) is routed with no
+router violation, streamed to GDS, and its views are written one corner a
+session; its whole sign-off run passes every check but the vault budgets,
+which stand as a fault of the command (`tool:`): gate-level runs from all
+four starts, setup +71.9 ps at SS, hold +6.9 ps at FF, clock-pin slew,
+electrical limits, routing, DRC, LVS, grid, IR drop, equivalence,
+crossings, coverage and mutants.
 
-Open, and listed in `signoff/pending` and `runs/first-pass.rst`: the
-partition's gate-level runs on its final netlist fail from one of the three
-random starts (u_vp3's vaults offer a transfer while the switch is in
-reset). Its divider can start with its first clk_vault edge eight clk_core
-cycles after power-up, and the vault outputs wait for that edge to take the
-reset; gating them with the asynchronously asserted clk_vault reset is an
-RTL change still to be made, so the RTL is not frozen. Its hold (-30.9 ps
-at FF) and slew were not repaired on routed wires; run V11 repaired both on
-global routes ahead of detailed routing, which left 13 hold misses at FF
-(-12.1 ps) but missed setup by 14.7 ps at SS and raised the clock-pin slew
-to 207 ps, so it was not signed off. Its clock-pin slew (128.7
-ps at TT against 60) and crossing skew (123.6 ps against 80) need tree
-changes. The command measures the vault budgets against the divider's own
-pin, which the specification does not, and that row stands as a fault of
-the command (`tool:`). The top is not routed: its detailed routing on
-derated global routes (run T12) was ended by the machine's memory limit in
-its first pass, so the top has no GDS, views or sign-off run yet, and flat
+Open, and listed in `signoff/pending` and `runs/first-pass.rst` (section
+11): the top is not yet routed. Run T13 (the top on V12's views) is in its
+detailed routing, which holds 28 to 29 GB and needs the machine nearly to
+itself; until it ends the top has no GDS, views or sign-off run, and flat
 timing has not run on extracted parasitics. The clock across the hierarchy
-stays the main closure item (partition sinks up to 505 ps from the top pin,
-skew across the hierarchy about 218 ps against 100). The design is not
-signed off.
+stays the main closure item: the top's tree reaches the partitions' pins at
+135 to 196 ps and its own registers at 279 to 362 ps, and the partitions'
+registers sit 216 to 264 ps behind their pins (V12, SS), so partition sinks
+reach about 460 ps from the top's pin against the derived 450, the skew
+across the hierarchy is about 180 ps against 100, and T13's global route
+keeps 570 hold misses at SS. The partition's core-to-vault crossing skew
+(99.0 ps against 80, flow extraction) is open too; run V13, the partition
+with its clock gates sized for the tree (62.3 ps on placement estimates),
+was stopped in detailed routing to leave the top's router the memory. The
+design is not signed off.
 
 ## Tools
 
