@@ -487,8 +487,12 @@ The top is routed once, as run T13 (top from synthesis on V12's abstract and
 tree views, built in ``build/vsw_top_t13``). Its global route has no
 overflow, setup +13.2 ps at SS after repair on global routes and 570 hold
 misses at SS (-134.7 ps). Its detailed routing ended its first pass at
-25,233 violations after 78 minutes with 7 threads, and its second pass held
-28 to 29 GB, so it shares the machine with nothing larger than a few GB.
+25,233 violations after 78 minutes with 7 threads and its second at 5,987
+after 88 minutes, holding 28 to 29 GB, so it shares the machine with nothing
+larger than a few GB. Most of the second pass's violations lie at the west
+edge, x 0 to 40 um and y 160 to 280 um, where the link pins, the link FIFOs
+and the egress register files meet (eolKeepOut, shorts and spacing on M2 to
+M5); the third pass stood at about 5,100 at 80%.
 T12's detailed routing on the same floorplan and V11's views was stopped at
 80% of its first pass (16,464 violations then) to leave T13 the memory; the
 V13 partition run (V12 with clock gates sized for the tree) was stopped in
@@ -510,6 +514,18 @@ estimates) and a top branch that reaches all four pins together and early.
 The partition's core-to-vault crossing skew (99.0 ps on V12's flow
 extraction, 62.3 ps on V13's placement estimates) is the other open figure
 of its trees.
+
+Two trials of the top's partition branch on T13's placement (tree stage
+only, reports in a scratch folder, placement estimates) read the pins'
+arrival: with a repeater every 55 um and BUFx16f leaf buffers, u_vp0 218 ps
+and u_vp1 186 ps (worse than T13's 196 and 179); with no repeater on the
+band, 202 and 188 ps. The branch is near its best for its length: the pin
+placer put clk_core at x = 240.7 um on the north edge of the left leg, 338
+um of Manhattan wire from u_vp0's clock pin. With the pin constrained to
+the middle of the partitions' span (x of about 174 um, still on the north
+edge of the left leg, as the architecture places clock pins), the farthest
+partition pin would lie about 271 um away, and the branch could reach all
+four together. That is the next change to the top's floorplan.
 
 The partition's whole run passes every check but the vault-budget tool row
 (section 10).

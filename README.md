@@ -82,7 +82,8 @@ crossings, coverage and mutants.
 
 Open, and listed in `signoff/pending` and `runs/first-pass.rst` (section
 11): the top is not yet routed. Run T13 (the top on V12's views) is in its
-detailed routing, which holds 28 to 29 GB and needs the machine nearly to
+detailed routing (5,987 violations after two passes, most at the west
+edge's link pins), which holds 28 to 29 GB and needs the machine nearly to
 itself; until it ends the top has no GDS, views or sign-off run, and flat
 timing has not run on extracted parasitics. The clock across the hierarchy
 stays the main closure item: the top's tree reaches the partitions' pins at
@@ -90,7 +91,10 @@ stays the main closure item: the top's tree reaches the partitions' pins at
 registers sit 216 to 264 ps behind their pins (V12, SS), so partition sinks
 reach about 460 ps from the top's pin against the derived 450, the skew
 across the hierarchy is about 180 ps against 100, and T13's global route
-keeps 570 hold misses at SS. The partition's core-to-vault crossing skew
+keeps 570 hold misses at SS. The pin placer put clk_core at the east end of the left leg's north edge,
+338 um of wire from u_vp0's clock pin; trials of the partition branch on
+T13's placement found no faster buffering for that length, so the pin's
+place is the next change. The partition's core-to-vault crossing skew
 (99.0 ps against 80, flow extraction) is open too; run V13, the partition
 with its clock gates sized for the tree (62.3 ps on placement estimates),
 was stopped in detailed routing to leave the top's router the memory. The
