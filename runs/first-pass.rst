@@ -483,8 +483,8 @@ The partition's die grew with its netlist to 82.674 x 131.220 um (core
 11 Open points
 ==============
 
-The top is routed once, as run T13 (top from synthesis on V12's abstract and
-tree views, built in ``build/vsw_top_t13``). Its global route has no
+The top is not routed. Run T13 (top from synthesis on V12's abstract and
+tree views, built in ``build/vsw_top_t13``) reached detailed routing. Its global route has no
 overflow, setup +13.2 ps at SS after repair on global routes and 570 hold
 misses at SS (-134.7 ps). Its detailed routing ended its first pass at
 25,233 violations after 78 minutes with 7 threads and its second at 5,987
@@ -492,7 +492,16 @@ after 88 minutes, holding 28 to 29 GB, so it shares the machine with nothing
 larger than a few GB. Most of the second pass's violations lie at the west
 edge, x 0 to 40 um and y 160 to 280 um, where the link pins, the link FIFOs
 and the egress register files meet (eolKeepOut, shorts and spacing on M2 to
-M5); the third pass stood at about 5,100 at 80%.
+M5); its third pass ended at 5,324, so at about 50 minutes a pass it would
+not converge within a session, and it was stopped there. Binned by 12 um, 2,900 of the third pass's
+5,324 violations lie in the strip between the west edge and the first
+column of egress register files, which stands 11.5 um from the edge
+(TOP_MACRO_EDGE_UM = 12): about a thousand link pins on M4 and M6 along the
+left leg's 129 um of west edge escape through that strip, since the register
+files block M1 to M4. Moving the register files away from the edge, to open
+the pins' escape, is the change that the top's routing calls for first; the
+south edge's channels between the partitions, where the vault pins leave,
+hold most of the rest.
 T12's detailed routing on the same floorplan and V11's views was stopped at
 80% of its first pass (16,464 violations then) to leave T13 the memory; the
 V13 partition run (V12 with clock gates sized for the tree) was stopped in

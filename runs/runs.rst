@@ -36,7 +36,7 @@ T11  75c3579  vsw_top    route (pass 0)  +11.1 GR  0         -102.4 SS  0       
 T12  19e65d0  vsw_top    route (pass 0)  +19.5 GR  0         -133.1 SS  0          n/a     37,728 um2, 19%
 V11  eddb7e2  vsw_vpair  final (GDS)     -14.7     -58.4     -12.1 FF   0          0       81.5 x 129.9 um, 56.2%
 V12  49d83b6  vsw_vpair  final (GDS)     +71.9     0         +6.9 FF    0          0       81.6 x 130.1 um, 56.2%
-T13  49d83b6  vsw_top    route (2 pass)  +13.2 GR  0         -134.7 SS  0          5,987   37,568 um2, 23%
+T13  49d83b6  vsw_top    route (3 pass)  +13.2 GR  0         -134.7 SS  0          5,324   37,568 um2, 23%
 ===  =======  =========  ==============  ========  ========  =========  =========  ======  ==========================
 
 V1 had NUM_ENTRIES = 16 (29,611 placed cells), V2 the chosen 12 (25,614).
@@ -99,6 +99,7 @@ two exceptions that matched no path, which 2fa2b88 removed before its
 extraction, reports and views; its figures are sign-off's (whole run on
 2fa2b88). T13 is the top from synthesis on V12's abstract and tree views,
 built in a folder of its own; its DRC column is the router's count after
-its first two passes (25,233 after the first), its detailed routing was still
-running when this row was written, and its utilization is the tree
+its first three passes (25,233 after the first, 5,987 after the second),
+when its detailed routing was stopped as not converging within a session
+(``first-pass.rst``, section 11), and its utilization is the tree
 database's.

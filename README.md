@@ -81,10 +81,11 @@ electrical limits, routing, DRC, LVS, grid, IR drop, equivalence,
 crossings, coverage and mutants.
 
 Open, and listed in `signoff/pending` and `runs/first-pass.rst` (section
-11): the top is not yet routed. Run T13 (the top on V12's views) is in its
-detailed routing (5,987 violations after two passes, most at the west
-edge's link pins), which holds 28 to 29 GB and needs the machine nearly to
-itself; until it ends the top has no GDS, views or sign-off run, and flat
+11): the top is not routed. Run T13 (the top on V12's views) was stopped
+after three detailed-routing passes (5,324 violations left, about 50
+minutes a pass, 28 to 29 GB), half of them in the strip between the west
+edge's thousand link pins and the egress register files 11.5 um from it,
+which is the floorplan change that the top's routing calls for first; until it ends the top has no GDS, views or sign-off run, and flat
 timing has not run on extracted parasitics. The clock across the hierarchy
 stays the main closure item: the top's tree reaches the partitions' pins at
 135 to 196 ps and its own registers at 279 to 362 ps, and the partitions'
