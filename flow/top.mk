@@ -31,11 +31,17 @@ TOP_STRIP_UM         := 6.0
 TOP_BAND_UM          := 22.0
 TOP_CHANNEL_UM       := 12.0
 TOP_HALO_UM          := 1.0
-TOP_MACRO_EDGE_UM    := 12.0
+# The egress register files stand this far from the west edge. At 12 um,
+# 2,900 of the 5,324 violations left after T13's third detailed-routing pass
+# lay in the strip between them and the link pins, which escape through it.
+TOP_MACRO_EDGE_UM    := 30.0
 TOP_MACRO_CHANNEL_UM := 10.0
 TOP_MACRO_GAP_UM     := 1.08
 TOP_PIN_LAYERS_EW    := M4 M6
 TOP_PIN_LAYERS_NS    := M5 M7
+# clk_core's pin is held within this distance of the middle of the
+# partitions' clock pins.
+TOP_CLOCK_PIN_SPAN_UM := 4.0
 TOP_ROUTE_LAYERS     := M2-M7
 TOP_CLOCK_LAYERS     := M4-M7
 
@@ -143,7 +149,8 @@ $(VPAIR_ABSTRACT)/vsw_vpair.lef: $(VPAIR_ABSTRACT)/vsw_vpair_ss.lib
 TOP_SYNTH_VARS     := TOP_RTL VT_LIST $(sort $(filter-out SYNTH_VARS,$(filter SYNTH_%,$(.VARIABLES))))
 TOP_FLOORPLAN_VARS := MACRO_MASTER TAP_CELL TAP_DISTANCE_UM TOP_ASPECT TOP_NOTCH_W TOP_NOTCH_H \
                       TOP_STRIP_UM TOP_BAND_UM TOP_CHANNEL_UM TOP_HALO_UM TOP_MACRO_EDGE_UM \
-                      TOP_MACRO_CHANNEL_UM TOP_MACRO_GAP_UM TOP_PIN_LAYERS_EW TOP_PIN_LAYERS_NS
+                      TOP_MACRO_CHANNEL_UM TOP_MACRO_GAP_UM TOP_PIN_LAYERS_EW TOP_PIN_LAYERS_NS \
+                      TOP_CLOCK_PIN_SPAN_UM
 TOP_PDN_VARS       := TOP_M7_PITCH_UM TOP_MESH_PITCH_UM
 TOP_SCAN_VARS      := TOP_SCAN_CHAINS TOP_PLACE_DENSITY SCAN_LOCKUP SCAN_ROW_BAND_UM
 TOP_PLACE_VARS     := TOP_PLACE_DENSITY TOP_PLACE_PATHS TOP_IMAGE_WIDTH TOP_ROUTE_LAYERS TOP_CLOCK_LAYERS

@@ -169,8 +169,24 @@ for {set index 0} {$index < 4} {incr index} {
   lappend assigned {*}$names
 }
 
-# AHB-Lite, div_sync, clocks, resets and test ports on the north edge of the
-# left leg.
+# clk_core sits on the north edge of the left leg above the middle of the
+# partitions' clock pins, so that its branch reaches all four partitions
+# together. Placed freely, it went to the leg's east end (run T13), 338 um of
+# wire from u_vp0's clock pin against about 270 from the middle.
+set clock_pins {}
+foreach index {0 1 2 3} {
+  set iterm [[$block findInst u_vp$index] findITerm clk_core]
+  lassign [$iterm getAvgXY] found x y
+  lappend clock_pins [expr {$x / double([$block getDefUnits])}]
+}
+set clock_x [expr {([tcl::mathfunc::min {*}$clock_pins] + [tcl::mathfunc::max {*}$clock_pins]) / 2.0}]
+set clock_x [expr {min($clock_x, $notch_x - $::env(TOP_CLOCK_PIN_SPAN_UM))}]
+set_io_pin_constraint -pin_names clk_core -region [format "top:%.3f-%.3f" \
+  [expr {$clock_x - $::env(TOP_CLOCK_PIN_SPAN_UM)}] [expr {$clock_x + $::env(TOP_CLOCK_PIN_SPAN_UM)}]]
+lappend assigned clk_core
+
+# AHB-Lite, div_sync, the other clocks, resets and test ports on the north
+# edge of the left leg.
 set names {}
 foreach term [$block getBTerms] {
   if {[lsearch -exact $assigned [$term getName]] < 0} {
