@@ -534,7 +534,26 @@ um of Manhattan wire from u_vp0's clock pin. With the pin constrained to
 the middle of the partitions' span (x of about 174 um, still on the north
 edge of the left leg, as the architecture places clock pins), the farthest
 partition pin would lie about 271 um away, and the branch could reach all
-four together. That is the next change to the top's floorplan.
+four together. Run T14 made that change, with the register files 30 um from the west edge,
+on V13's views (placement estimates at the tree stage, SS):
+
+=========================================  ===============  ===============  ==========
+Figure                                     T13 on V12       T14 on V13       Limit
+=========================================  ===============  ===============  ==========
+clk_core pin, x                            240.7 um         177.8 um
+Partition clock pins' arrival              135 to 196 ps    147 to 180 ps
+Top clk_core sinks                         279 to 362 ps    274 to 341 ps    350
+Partition clk_core sinks (pin + view)      332 to 507 ps    327 to 455 ps    450
+Top clk_core skew                          82.4 ps          66.1 ps          80
+clk_link to clk_core crossing skew         95.1 ps          83.4 ps          80
+Hold misses at FF after the tree's repair  979 (-53.2 ps)   334 (-30.3 ps)   0
+=========================================  ===============  ===============  ==========
+
+The skew across the hierarchy still spans about 180 ps (274 to 455 ps), half
+of it from the partition's own tree as its view gives it (95 ps from its
+first to its last sink). The placer filled the strip that the register
+files left at the west edge with link logic, so whether the link pins now
+escape is for T14's detailed routing to show.
 
 The partition's whole run passes every check but the vault-budget tool row
 (section 10).

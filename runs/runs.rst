@@ -37,6 +37,7 @@ T12  19e65d0  vsw_top    route (pass 0)  +19.5 GR  0         -133.1 SS  0       
 V11  eddb7e2  vsw_vpair  final (GDS)     -14.7     -58.4     -12.1 FF   0          0       81.5 x 129.9 um, 56.2%
 V12  49d83b6  vsw_vpair  final (GDS)     +71.9     0         +6.9 FF    0          0       81.6 x 130.1 um, 56.2%
 T13  49d83b6  vsw_top    route (3 pass)  +13.2 GR  0         -134.7 SS  0          5,324   37,568 um2, 23%
+T14  8a710eb  vsw_top    cts             +32.2     0         -30.3 FF   n/a        n/a     37,571 um2, 19%
 ===  =======  =========  ==============  ========  ========  =========  =========  ======  ==========================
 
 V1 had NUM_ENTRIES = 16 (29,611 placed cells), V2 the chosen 12 (25,614).
@@ -102,4 +103,8 @@ built in a folder of its own; its DRC column is the router's count after
 its first three passes (25,233 after the first, 5,987 after the second),
 when its detailed routing was stopped as not converging within a session
 (``first-pass.rst``, section 11), and its utilization is the tree
-database's.
+database's. T14 is the top on V13's abstract and tree views (V13: V12 with the
+partition's clock gates sized for its tree) with the register files 30 um
+from the west edge and clk_core's pin above the middle of the partitions'
+clock pins; its figures are the tree stage's on placement estimates, and its
+utilization is the placed one.

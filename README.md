@@ -92,10 +92,12 @@ stays the main closure item: the top's tree reaches the partitions' pins at
 registers sit 216 to 264 ps behind their pins (V12, SS), so partition sinks
 reach about 460 ps from the top's pin against the derived 450, the skew
 across the hierarchy is about 180 ps against 100, and T13's global route
-keeps 570 hold misses at SS. The pin placer put clk_core at the east end of the left leg's north edge,
-338 um of wire from u_vp0's clock pin; trials of the partition branch on
-T13's placement found no faster buffering for that length, so the pin's
-place is the next change. The partition's core-to-vault crossing skew
+keeps 570 hold misses at SS. The pin placer had put clk_core at the east end of the left leg's north
+edge, 338 um of wire from u_vp0's clock pin; run T14 holds it above the
+middle of the partitions' clock pins and moves the register files 30 um from
+the west edge, and its tree (on V13's views, placement estimates) puts the
+top's sinks at 274 to 341 ps and the partitions' at 327 to 455 ps, with 334
+hold misses at FF after repair (T13: 979); its routing has not run. The partition's core-to-vault crossing skew
 (99.0 ps against 80, flow extraction) is open too; run V13, the partition
 with its clock gates sized for the tree (62.3 ps on placement estimates),
 was stopped in detailed routing to leave the top's router the memory. The
