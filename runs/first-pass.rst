@@ -480,6 +480,31 @@ survivor, listed below. The run's figures are in ``runs/signoff.csv``.
 The partition's die grew with its netlist to 82.674 x 131.220 um (core
 81.594 x 130.140 um), and the top's runs from T13 on use it.
 
+Run V13 is V12's placement with its 252 clock gates sized to ICGx4 SLVT
+ahead of the tree (9602efb). Its whole sign-off run (on db8ba23, 32
+minutes) ended SIGNOFF OPEN: every check passes but the vault-budget tool
+row ([0.3582, 2.358] ns in, [0.1418, 2.642] ns out). Against V12:
+
+=========================================  ===============  ===============  ==========
+Figure                                     V12              V13              Limit
+=========================================  ===============  ===============  ==========
+Setup slack, SS (sign-off)                 +71.9 ps         +125.5 ps        0
+Hold slack, FF (sign-off)                  +6.9 ps          +5.4 ps          0
+Clock-pin slew, TT (sign-off)              52.2 ps (flow)   58.7 ps          60
+clk_core sinks, SS (own-clock-skew)        216 to 264 ps    196 to 236 ps
+clk_vault sinks, SS (own-clock-skew)       284 to 323 ps    255 to 286 ps
+Skew, clk_core / clk_vault, SS             47.9 / 38.3 ps   40.3 / 31.0 ps   80
+Crossing skew, core to vault / back, SS    99.0 / 101.1 ps  70.8 / 72.9 ps   80
+(flow report)
+Power, workload activity                   21.6 mW          21.5 mW
+SLVT share (own-slvt)                      10.7%            11.4%            35%
+Utilization (own-utilization)              56.2%            56.1%            54%
+=========================================  ===============  ===============  ==========
+
+The clock-pin slew is 1.3 ps under its limit, on u_vault_a.u_vq.col_q[6],
+so a later tree change must watch it. The own crossing-skew table has not
+run on V13: it reads the flat inputs that the top's sign-off run writes.
+
 11 Open points
 ==============
 
@@ -505,7 +530,8 @@ hold most of the rest.
 T12's detailed routing on the same floorplan and V11's views was stopped at
 80% of its first pass (16,464 violations then) to leave T13 the memory; the
 V13 partition run (V12 with clock gates sized for the tree) was stopped in
-its detailed routing for the same reason and is to be run again. Until the
+its detailed routing for the same reason and run again afterwards (section
+10). Until the
 top is routed, filled and streamed, it has no GDS, views or sign-off run,
 and flat timing has not run on extracted parasitics.
 
@@ -520,9 +546,9 @@ come from that: a partition input's hold requirement in its view is about
 it needs a partition tree with less insertion delay (the clock gates sized
 in V13 take 17 ps off the mean and 31 ps off the latest sink on placement
 estimates) and a top branch that reaches all four pins together and early.
-The partition's core-to-vault crossing skew (99.0 ps on V12's flow
-extraction, 62.3 ps on V13's placement estimates) is the other open figure
-of its trees.
+The partition's core-to-vault crossing skew, 99.0 ps on V12's flow
+extraction, is 70.8 ps on V13's, within its 80 ps; the own crossing-skew
+table has still to run on it.
 
 Two trials of the top's partition branch on T13's placement (tree stage
 only, reports in a scratch folder, placement estimates) read the pins'
@@ -555,8 +581,8 @@ first to its last sink). The placer filled the strip that the register
 files left at the west edge with link logic, so whether the link pins now
 escape is for T14's detailed routing to show.
 
-The partition's whole run passes every check but the vault-budget tool row
-(section 10).
+The partition's whole run (V13) passes every check but the vault-budget
+tool row (section 10).
 
 Weaknesses found on the way and not yet mended:
 
@@ -593,13 +619,13 @@ Die, cores and utilization at freeze:
 ================  =============================  ==================================  =====================
 Level             Die (um)                       Core (um)                           Utilization
 ================  =============================  ==================================  =====================
-vsw_vpair         82.674 x 131.220 (10,848 um2)  81.594 x 130.140 (10,619 um2)       56.2% routed (V12)
+vsw_vpair         82.674 x 131.220 (10,848 um2)  81.594 x 130.140 (10,619 um2)       56.1% routed (V13)
 vsw_top           372.708 x 266.220 bounding     372.708 x 265.680, rows outside     23.3% after the tree
                   box, L with a 130.464 x        the partitions and the notch        (T13)
                   106.650 notch (85,308 um2)     37,568 um2
 ================  =============================  ==================================  =====================
 
-The partition's figure is own-utilization's on V12's final database (cell
-area 5,968.6 um2 over 10,618.6 um2 of free area); the top's is the same
+The partition's figure is own-utilization's on V13's final database (cell
+area 5,956.5 um2 over 10,618.6 um2 of free area; V12's was 56.2%); the top's is the same
 script on T13's tree database (8,761.3 um2 over 37,567.8 um2), with the four
 partitions outside its free area.

@@ -38,6 +38,7 @@ V11  eddb7e2  vsw_vpair  final (GDS)     -14.7     -58.4     -12.1 FF   0       
 V12  49d83b6  vsw_vpair  final (GDS)     +71.9     0         +6.9 FF    0          0       81.6 x 130.1 um, 56.2%
 T13  49d83b6  vsw_top    route (3 pass)  +13.2 GR  0         -134.7 SS  0          5,324   37,568 um2, 23%
 T14  8a710eb  vsw_top    cts             +32.2     0         -30.3 FF   n/a        n/a     37,571 um2, 19%
+V13  9602efb  vsw_vpair  final (GDS)     +125.5    0         +5.4 FF    0          0       81.6 x 130.1 um, 56.1%
 ===  =======  =========  ==============  ========  ========  =========  =========  ======  ==========================
 
 V1 had NUM_ENTRIES = 16 (29,611 placed cells), V2 the chosen 12 (25,614).
@@ -107,4 +108,9 @@ database's. T14 is the top on V13's abstract and tree views (V13: V12 with the
 partition's clock gates sized for its tree) with the register files 30 um
 from the west edge and clk_core's pin above the middle of the partitions'
 clock pins; its figures are the tree stage's on placement estimates, and its
-utilization is the placed one.
+utilization is the placed one. V13 is V12's placement with the clock gates sized
+for the tree (ICGx4 SLVT), routed again; its figures are its whole sign-off
+run's (SIGNOFF OPEN, on db8ba23), and it is the partition in place from
+then on (V12 moved to ``build/vsw_vpair_v12``). Its detailed routing was
+stopped once, to leave T13 the memory, and run again from its global
+routes.

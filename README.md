@@ -16,8 +16,8 @@ The picture shows `vsw_top` after placement (`make top-place`, picture written
 by `flow/common/image.tcl`, run T10 of `runs/runs.rst`, commit fe2611d with the
 placement stage of 2c79eeb): the L outline with the notch at the north-east,
 the four partitions along the south edge and the top logic with the eight
-egress register files by the west edge. The routed partition of run V12
-(49d83b6), M2 to M6, is in `doc/images/vsw_vpair_routed.png`
+egress register files by the west edge. The routed partition of run V13
+(9602efb), M2 to M6, is in `doc/images/vsw_vpair_routed.png`
 (`make vpair-image`, written by `flow/common/layout_image.tcl`), and its
 placement density map of run V7 (065bd78) in `doc/images/vsw_vpair_placed.png`.
 
@@ -29,33 +29,34 @@ at placement is at SS with ideal clocks, scan flops, clock gates, 5% OCV and
 the specification's uncertainties; clock-tree figures use placement-estimated
 parasitics and "GR" marks global-route parasitics. Figures of run V10 come
 from its whole `signoff run` on extracted parasitics unless marked "flow",
-which marks the flow's own report on its own extraction; those of run V12
-come from its whole `signoff run` (on 2fa2b88) in the same way. Figures that touch
+which marks the flow's own report on its own extraction; those of runs V12
+and V13 come from their whole `signoff run` (on 2fa2b88 and db8ba23) in the
+same way. Figures that touch
 the register files rest on their typical-only model and are estimates.
 
 | Target                                   | Specification         | Measured                               | Source (run, commit)                 |
 |------------------------------------------|-----------------------|----------------------------------------|--------------------------------------|
 | Link flit rate, each way                 | 100%                  | 100%, also with both directions loaded | testbench test=workload (c58178f)    |
 | Row-hit read per vault                   | 4 clk_vault cycles    | 4.00                                   | testbench test=workload (c58178f)    |
-| Partition size                           | about 22,000 cells    | 25,167 cells synthesized, 31,479 in the final database with tree, hold and tap cells (NUM_ENTRIES 12) | run V12 (49d83b6) |
+| Partition size                           | about 22,000 cells    | 25,167 cells synthesized, about 31,500 in the final database with tree, hold and tap cells (NUM_ENTRIES 12) | run V13 (9602efb) |
 | Top's own size                           | about 18,000 cells    | 44,042 placed, and 11,154 hold buffers after its tree | runs T10 (fe2611d)                  |
-| Partition die / core                     | 54% utilization       | 82.674 x 131.220 um / 81.594 x 130.140 um, 56.2% routed | run V12 (49d83b6)       |
+| Partition die / core                     | 54% utilization       | 82.674 x 131.220 um / 81.594 x 130.140 um, 56.1% routed | run V13 (9602efb)       |
 | Top die                                  | L outline, W = 1.4 H  | 372.708 x 266.220 um, notch 130.464 x 106.650 um, 23.3% after the tree | run T13 (49d83b6) |
 | Setup WNS at placement, partition / top  | within 5% (-62 ps)    | +176.5 ps / +79.5 ps                   | runs V7 and T10                      |
-| Setup / hold, partition, routed          | 0 / 0                 | +71.9 ps SS / +6.9 ps FF, no removal miss | run V12 (49d83b6)                 |
-| clk_core insertion, top / partition sinks| 350 / 595 (450) ps    | 362 / about 460 ps (top pins at 135 to 196 ps plus V12's 264) | run T13 tree (placement estimates) |
-| clk_core / clk_vault in the partition    | (from its pin)        | 216 to 264 / 284 to 323 ps SS (own-clock-skew, driving cell left out) | run V12 (49d83b6) |
+| Setup / hold, partition, routed          | 0 / 0                 | +125.5 ps SS / +5.4 ps FF, no removal miss | run V13 (9602efb)                |
+| clk_core insertion, top / partition sinks| 350 / 595 (450) ps    | 341 / 455 ps                           | run T14 tree on V13 (placement estimates) |
+| clk_core / clk_vault in the partition    | (from its pin)        | 196 to 236 / 255 to 286 ps SS (own-clock-skew, driving cell left out) | run V13 (9602efb) |
 | clk_link / clk_vault insertion           | 420 / 714 ps          | 415 / 546 ps                           | runs T11 and V9                      |
-| Skew per domain, partition / top         | 80 ps                 | 47.9 and 38.3 (own-clock-skew) / 82.4 and 56.4 ps | runs V12 and T13 (tree)   |
-| Skew across the hierarchy                | 100 ps                | about 180 ps (sinks 279 to about 460 ps) | run T13 tree with V12              |
-| Crossing skew, partition / top           | 80 / 80 ps            | 99.0 core to vault, 101.1 vault to core (flow) / 102.9 ps | runs V12 and T11  |
-| Clock-pin slew at TT, partition          | 60 ps                 | 52.2 ps (flow); sign-off's clocks check passes | run V12 (49d83b6)            |
-| SLVT share, top / partition              | at most 35%           | 7.0% / 10.7%                           | `make own-slvt`: runs T13 (tree) and V12 |
-| Static IR drop, partition / top          | 0.5% / 2.5%           | 0.374% (VSS) / not run                 | run V12 (49d83b6)                    |
-| Power, partition, workload activity      |                       | 21.6 mW (register files estimated)     | run V12 (49d83b6)                    |
-| Coverage, lines / branches               | 90% / 90%             | 100% / 100% (partition, 495 lines, 222 branches) | run V12 (49d83b6)         |
-| Routing, DRC, LVS, partition             | no violation          | 0 router violations, DRC clean on the 36 windows checked, LVS clean | run V12 (49d83b6) |
-| Sign-off                                 | SIGNOFF PASS          | partition: every check passes but sdc (tool row), verdict FAIL on four pending rows then removed; top not routed | run V12 (2fa2b88) |
+| Skew per domain, partition / top         | 80 ps                 | 40.3 and 31.0 (own-clock-skew) / 66.1 and 58.7 ps | runs V13 and T14 (tree)   |
+| Skew across the hierarchy                | 100 ps                | about 181 ps (sinks 274 to 455 ps)     | run T14 tree on V13                  |
+| Crossing skew, partition / top           | 80 / 80 ps            | 70.8 core to vault, 72.9 vault to core (flow) / 83.4 ps (tree) | runs V13 and T14 |
+| Clock-pin slew at TT, partition          | 60 ps                 | 58.7 ps on u_vault_a.u_vq.col_q[6]     | run V13 (9602efb)                    |
+| SLVT share, top / partition              | at most 35%           | 7.0% / 11.4%                           | `make own-slvt`: runs T13 (tree) and V13 |
+| Static IR drop, partition / top          | 0.5% / 2.5%           | 0.374% (VSS) / not run                 | run V13 (9602efb)                    |
+| Power, partition, workload activity      |                       | 21.5 mW (register files estimated)     | run V13 (9602efb)                    |
+| Coverage, lines / branches               | 90% / 90%             | 100% / 100% (partition, 495 lines, 222 branches) | run V13 (9602efb)         |
+| Routing, DRC, LVS, partition             | no violation          | 0 router violations, DRC clean on the 36 windows checked, LVS clean | run V13 (9602efb) |
+| Sign-off                                 | SIGNOFF PASS          | partition SIGNOFF OPEN (every check passes but the sdc tool row); top not routed | run V13 (db8ba23) |
 
 ## State
 
@@ -72,36 +73,32 @@ pass the bars at both levels, the survivors explained in
 floorplan and scan check; `signoff --early` at both levels; the divider
 alignment simulation, the four-state run and the scan shift simulation
 through all 24 chains; the vault-pin multicycle's proof by flat timing on
-the real clk_vault (+1,383 ps). The partition (run V12) is routed with no
+the real clk_vault (+1,383 ps). The partition (run V13) is routed with no
 router violation, streamed to GDS, and its views are written one corner a
-session; its whole sign-off run passes every check but the vault budgets,
-which stand as a fault of the command (`tool:`): gate-level runs from all
-four starts, setup +71.9 ps at SS, hold +6.9 ps at FF, clock-pin slew,
-electrical limits, routing, DRC, LVS, grid, IR drop, equivalence,
-crossings, coverage and mutants.
+session; its whole sign-off run ends SIGNOFF OPEN, every check passing but
+the vault budgets, which stand as a fault of the command (`tool:`):
+gate-level runs from all four starts, setup +125.5 ps at SS, hold +5.4 ps
+at FF, clock-pin slew (58.7 ps against 60), electrical limits, routing,
+DRC, LVS, grid, IR drop, equivalence, crossings, coverage and mutants; its
+core-to-vault crossing skew is 70.8 ps on its own extraction.
 
 Open, and listed in `signoff/pending` and `runs/first-pass.rst` (section
-11): the top is not routed. Run T13 (the top on V12's views) was stopped
-after three detailed-routing passes (5,324 violations left, about 50
-minutes a pass, 28 to 29 GB), half of them in the strip between the west
-edge's thousand link pins and the egress register files 11.5 um from it,
-which is the floorplan change that the top's routing calls for first; until it ends the top has no GDS, views or sign-off run, and flat
-timing has not run on extracted parasitics. The clock across the hierarchy
-stays the main closure item: the top's tree reaches the partitions' pins at
-135 to 196 ps and its own registers at 279 to 362 ps, and the partitions'
-registers sit 216 to 264 ps behind their pins (V12, SS), so partition sinks
-reach about 460 ps from the top's pin against the derived 450, the skew
-across the hierarchy is about 180 ps against 100, and T13's global route
-keeps 570 hold misses at SS. The pin placer had put clk_core at the east end of the left leg's north
-edge, 338 um of wire from u_vp0's clock pin; run T14 holds it above the
-middle of the partitions' clock pins and moves the register files 30 um from
-the west edge, and its tree (on V13's views, placement estimates) puts the
-top's sinks at 274 to 341 ps and the partitions' at 327 to 455 ps, with 334
-hold misses at FF after repair (T13: 979); its routing has not run. The partition's core-to-vault crossing skew
-(99.0 ps against 80, flow extraction) is open too; run V13, the partition
-with its clock gates sized for the tree (62.3 ps on placement estimates),
-was stopped in detailed routing to leave the top's router the memory. The
-design is not signed off.
+11): the top is not routed, so it has no GDS, views or sign-off run, and
+flat timing has not run on extracted parasitics. Run T13 (the top on V12's
+views) was stopped after three detailed-routing passes (5,324 violations
+left, about 50 minutes a pass at 28 to 29 GB), half of them in the strip
+between the west edge's thousand link pins and the egress register files
+11.5 um from it. Run T14 moves those register files 30 um from the edge and
+holds clk_core's pin above the middle of the partitions' clock pins (the pin
+placer had put it 338 um of wire from u_vp0's); its global route has no
+overflow and setup +15.1 ps at SS after repair, and its detailed routing
+was started at the end of the session. The clock across the hierarchy stays
+the main closure item: T14's tree (on V13's views, placement estimates)
+puts the top's clk_core sinks at 274 to 341 ps and the partitions' at 327
+to 455 ps from the top's pin, against 350 and the derived 450, so the skew
+across the hierarchy is about 181 ps against 100, and hold at the top
+misses at partition inputs (537 endpoints at SS on T14's global routes),
+whose views ask about 200 ps of hold. The design is not signed off.
 
 ## Tools
 
