@@ -600,6 +600,8 @@ Weaknesses found on the way and not yet mended:
   at 0) survives: the counter is read-only and cleared only by reset, so
   only 2^28 reads would show it, which no run within the bench's 40 seconds
   reaches. It has no better test.
+- The partition's clock-pin slew at TT (58.7 ps on V13) is 1.3 ps under its
+  60 ps limit, so a later tree change can break it.
 - Static timing does not follow the reset synchronizer's clear-to-output
   arc, so the path from rst_core_n to the vault handshakes (section 10) is
   untimed; only its release is checked, by the RTL assertion in simulation.
