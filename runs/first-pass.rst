@@ -579,7 +579,11 @@ The skew across the hierarchy still spans about 180 ps (274 to 455 ps), half
 of it from the partition's own tree as its view gives it (95 ps from its
 first to its last sink). The placer filled the strip that the register
 files left at the west edge with link logic, so whether the link pins now
-escape is for T14's detailed routing to show.
+escape is for T14's detailed routing to show. Halfway through its first
+pass it stood at 14,073 violations, where T13 stood at 13,660, so the move
+alone may not be enough; keeping that strip sparse (a partial placement
+blockage along the west edge) is the next thing to try if the second pass
+shows the same cluster.
 
 The partition's whole run (V13) passes every check but the vault-budget
 tool row (section 10).
