@@ -88,6 +88,11 @@ TOP_CTS_SETUP_MARGIN_PS := 20
 TOP_CTS_HOLD_MARGIN_PS  := 10
 TOP_CTS_REPEATER_UM  := 110
 TOP_CTS_LINK_TRIM    := 3
+# Top clk_core leaves earlier than the first figure are delayed by one
+# buffer, unless their latest register is later than the second.
+TOP_CTS_TRIM_MIN_PS     := 310
+TOP_CTS_TRIM_CEILING_PS := 322
+TOP_CTS_TRIM_BUFFER     := BUFx4_ASAP7_75t_SL
 
 # Hold repair is cut off at this many buffers, in percent of the cells, to
 # bound its run time.
@@ -103,7 +108,13 @@ TOP_CTS_HOLD_BUFFER_PCT := 20
 TOP_GRT_ADJUSTMENTS  := $(GRT_ADJUSTMENTS) M7 0.05
 TOP_GRT_ITERATIONS   := 100
 TOP_GRT_SETUP_MARGIN_PS := 10
-TOP_DRT_THREADS      := 7
+TOP_DRT_THREADS      := 12
+# The top's first full pass: the router stops after this many passes and the
+# database is kept with the violations left, so that fill, GDS, views and
+# sign-off run on it and show every class of fault. T13's three passes took
+# 78, 88 and about 50 minutes on 7 threads.
+TOP_DRT_END_ITER     := 3
+TOP_DRT_KEEP_VIOLATIONS := 1
 TOP_FILL_CELLS       := $(DRT_FILL_CELLS)
 
 export $(filter TOP_% VPAIR_PLACED VPAIR_SDC VPAIR_ABSTRACT VPAIR_TREE VPAIR_TIMING VPAIR_GDS,$(.VARIABLES))
@@ -239,10 +250,11 @@ $(TOP_BUILD)/grt.odb: $(TOP_BUILD)/route.inputs | $(TOP_ALL_LIBS)
 	$(call top_stage,route,$(OPENROAD) flow/top/route.tcl)
 
 $(TOP_BUILD)/detail.inputs: $(TOP_BUILD)/grt.odb flow/common/detail.tcl FORCE
-	$(call record_inputs,TOP_ROUTE_LAYERS TOP_CLOCK_LAYERS TOP_DRT_THREADS)
+	$(call record_inputs,TOP_ROUTE_LAYERS TOP_CLOCK_LAYERS TOP_DRT_THREADS TOP_DRT_END_ITER TOP_DRT_KEEP_VIOLATIONS)
 
 $(TOP_BUILD)/droute.odb: $(TOP_BUILD)/detail.inputs
-	$(call top_stage,detail,env STAGE_BUILD=$(TOP_BUILD) DRT_THREADS=$(TOP_DRT_THREADS) $(OPENROAD) flow/common/detail.tcl)
+	$(call top_stage,detail,env STAGE_BUILD=$(TOP_BUILD) DRT_THREADS=$(TOP_DRT_THREADS) \
+	  DRT_END_ITER=$(TOP_DRT_END_ITER) DRT_KEEP_VIOLATIONS=$(TOP_DRT_KEEP_VIOLATIONS) $(OPENROAD) flow/common/detail.tcl)
 
 $(TOP_BUILD)/fill.inputs: $(TOP_BUILD)/droute.odb flow/common/fill.tcl flow/common/open.tcl FORCE
 	$(call record_inputs,TOP_FILL_CELLS)

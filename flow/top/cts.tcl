@@ -177,13 +177,16 @@ while {$feed ne $root_net && $feed ne $port_net && [llength [$feed getITerms]] =
 # ----------------------------------------------------------------------------
 # Partition branch
 # ----------------------------------------------------------------------------
-# A partition's registers sit up to 350 ps behind its clk_core pin, so the
+# A partition's registers sit about 200 ps behind its clk_core pin, so the
 # pins get the fastest branch the floorplan allows. It leaves the port net by
-# a buffer of its own, so that it does not wait on the root net's load, drops
-# to the band above the partitions and runs west along it with a repeater
-# wherever a pin lies farther than TOP_CTS_REPEATER_UM from the last one.
-# Each pin loads its leaf with about 24 fF, so it gets a leaf buffer of its
-# own.
+# a buffer of its own, so that it does not wait on the root net's load, and
+# drops to the band above the partitions. There each pin gets a line of its
+# own, driven by its own buffer, with repeaters spaced evenly wherever the
+# pin lies farther than TOP_CTS_REPEATER_UM from the drop. One buffer that
+# drove all four lines (run T14) carried 250 um of wire and put the near pins
+# at 147 ps; with a line each they arrive at about 136 ps (tree stage,
+# placement estimates). Each pin loads its leaf with about 24 fF, so it gets
+# a leaf buffer of its own.
 set pins   {}
 set band_y 0
 foreach iterm $partition_pins {
@@ -192,20 +195,21 @@ foreach iterm $partition_pins {
   set band_y [expr {max($band_y, $y + 3 * $dbu)}]
 }
 
-set master  $::env(TOP_CTS_ROOT_BUFFER)
-set reach   [expr {$::env(TOP_CTS_REPEATER_UM) * $dbu}]
-set tap_x   [$port_box xMin]
-set head    [add_clock_buffer clkbuf_partitions $master $port_net $tap_x [expr {[$port_box yMin] - 8 * $dbu}]]
-set tap_net [add_clock_buffer clkbuf_partitions_band $master $head $tap_x $band_y]
+set master    $::env(TOP_CTS_ROOT_BUFFER)
+set reach     [expr {$::env(TOP_CTS_REPEATER_UM) * $dbu}]
+set tap_x     [$port_box xMin]
+set head      [add_clock_buffer clkbuf_partitions $master $port_net $tap_x [expr {[$port_box yMin] - 8 * $dbu}]]
 set repeaters 0
-foreach pin [lsort -real -decreasing -index 0 $pins] {
+foreach pin $pins {
   lassign $pin x y iterm
-  while {$tap_x - $x > $reach} {
-    set tap_x   [expr {$tap_x - $reach}]
-    set tap_net [add_clock_buffer clkbuf_partitions_[incr repeaters] $master $tap_net $tap_x $band_y]
+  set name [[$iterm getInst] getName]
+  set net  [add_clock_buffer clkbuf_${name}_band $master $head $tap_x $band_y]
+  set stages [expr {int(ceil(abs($x - $tap_x) / double($reach))) - 1}]
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set net [add_clock_buffer clkbuf_partitions_[incr repeaters] $master $net \
+               [expr {$tap_x + ($x - $tap_x) * $stage / ($stages + 1)}] $band_y]
   }
-  set name clkbuf_[[$iterm getInst] getName]
-  $iterm connect [add_clock_buffer $name $::env(TOP_CTS_LEAF_BUFFER) $tap_net $x [expr {$y + 2 * $dbu}]]
+  $iterm connect [add_clock_buffer clkbuf_$name $::env(TOP_CTS_LEAF_BUFFER) $net $x [expr {$y + 2 * $dbu}]]
 }
 
 # ----------------------------------------------------------------------------
@@ -327,6 +331,70 @@ for {set round 0} {$round < 2} {incr round} {
 }
 set hung [open $reports/cts_macro_clocks.txt a]
 puts $hung "Macro clock buffers driven one level higher: $raised"
+close $hung
+
+# ----------------------------------------------------------------------------
+# Early clk_core leaves delayed
+# ----------------------------------------------------------------------------
+# The tree builder spread the top's clk_core registers over 274 to 341 ps
+# (run T14), while the partitions' registers lie about 200 ps behind their
+# pins at 136 to 178 ps, so the skew across the hierarchy was about 180 ps
+# and the clk_link-to-clk_core crossings 85 ps. Each leaf net with a top
+# clk_core register earlier than TOP_CTS_TRIM_MIN_PS gets a buffer between
+# its driver and its registers, unless its latest register is already later
+# than TOP_CTS_TRIM_CEILING_PS; the loads that are not top clk_core registers
+# stay on the driver. Two rounds raised every register to 310 ps or more and
+# took the skew to 34 ps and the crossings to 48 ps (tree stage, placement
+# estimates).
+set trimmed 0
+for {set round 0} {$round < 3} {incr round} {
+  set core [dict get [clock_latencies] clk_core]
+  set early [dict create]
+  set late  [dict create]
+  dict for {pin latency} $core {
+    if {[regexp {^u_vp[0-9]+/} $pin]} {
+      continue
+    }
+    set net [get_full_name [get_nets -of_objects [get_pins $pin]]]
+    if {$latency < $::env(TOP_CTS_TRIM_MIN_PS)} {
+      dict set early $net 1
+    }
+    if {![dict exists $late $net] || [dict get $late $net] < $latency} {
+      dict set late $net $latency
+    }
+  }
+  set count 0
+  foreach name [dict keys $early] {
+    if {[dict get $late $name] > $::env(TOP_CTS_TRIM_CEILING_PS)} {
+      continue
+    }
+    set net    [$block findNet $name]
+    set driver [$net getFirstOutput]
+    set loads  [lmap iterm [$net getITerms] {
+      set pin [string map {\\ ""} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {[$iterm getIoType] ne "INPUT" || ![dict exists $core $pin]} continue
+      set iterm
+    }]
+    if {$driver eq "NULL" || [llength $loads] == 0} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] x y
+    set buffer_net [add_clock_buffer clkbuf_trim_[incr trimmed] $::env(TOP_CTS_TRIM_BUFFER) $net $x $y]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $buffer_net
+    }
+    incr count
+  }
+  puts "Early clk_core leaves delayed, round $round: $count"
+  if {$count == 0} {
+    break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+set hung [open $reports/cts_macro_clocks.txt a]
+puts $hung "Early clk_core leaf nets delayed: $trimmed"
 close $hung
 
 write_db $build/cts_tree.odb
