@@ -97,6 +97,7 @@ TOP_CTS_TRIM_BUFFER     := BUFx4_ASAP7_75t_SL
 # Hold repair is cut off at this many buffers, in percent of the cells, to
 # bound its run time.
 TOP_CTS_HOLD_BUFFER_PCT := 20
+TOP_CTS_HOLD_CELLS   := HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
 # ----------------------------------------------------------------------------
 # Routing and views
@@ -239,7 +240,8 @@ $(TOP_BUILD)/cts.inputs: $(TOP_BUILD)/place.odb flow/top/cts.tcl flow/top/hold.t
 
 $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.inputs | $(TOP_ALL_LIBS)
 	$(call top_stage,cts,$(OPENROAD) flow/top/cts.tcl)
-	$(call top_stage,cts_hold,env HOLD_MODE=func HOLD_FROM=cts_setup HOLD_TO=cts $(OPENROAD) flow/top/hold.tcl)
+	$(call top_stage,cts_hold,env HOLD_MODE=func HOLD_CORNER=FF HOLD_FROM=cts_setup HOLD_TO=cts_hold_ff $(OPENROAD) flow/top/hold.tcl)
+	$(call top_stage,cts_hold_ss,env HOLD_MODE=func HOLD_CORNER=SS HOLD_FROM=cts_hold_ff HOLD_TO=cts $(OPENROAD) flow/top/hold.tcl)
 	$(call top_report,cts,SS)
 	$(call top_report,cts,FF)
 

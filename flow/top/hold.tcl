@@ -1,9 +1,15 @@
 # ============================================================================
-# hold.tcl : vsw_top hold repair at FF, one mode
+# hold.tcl : vsw_top hold repair at one corner, one mode
 # ============================================================================
 source flow/top/corners.tcl
-set mode $::env(HOLD_MODE)
-open_top_corner $::env(HOLD_FROM) FF
+set mode   $::env(HOLD_MODE)
+set corner $::env(HOLD_CORNER)
+set tag    [expr {$corner eq "FF" ? "" : "_[string tolower $corner]"}]
+open_top_corner $::env(HOLD_FROM) $corner
+
+# The kit's delay cells (HB*xp67) fall under the flow's bar on weak cells,
+# but give hold repair two to three times a buffer's delay for its area.
+unset_dont_use $::env(TOP_CTS_HOLD_CELLS)
 
 estimate_parasitics -placement
 read_top_built_constraints $mode
@@ -12,11 +18,15 @@ check_top_constraints
 # ----------------------------------------------------------------------------
 # Hold repair
 # ----------------------------------------------------------------------------
-# Only FF is loaded, so repair cannot see setup at SS. The SS report that
-# follows shows what the delay cells cost there. Shift mode is not repaired
+# FF is repaired first. At FF repair cannot see setup at SS; the SS report
+# that follows shows what the delay cells cost there. SS is repaired next,
+# with its own setup in view: the link inputs' registers sit about 350 ps
+# behind the clk_core pin at SS, against a minimum input delay of 250 ps on
+# the ideal vclk_link, so run T16's global routes missed hold at SS on 511
+# of them while FF passed. Shift mode is not repaired
 # here, because OpenSTA passes no edge through the link divider's gate with
 # its enable held by test_mode, and leaves the clk_link registers untimed.
-write_slack_summary $reports/cts_hold_${mode}_before.txt "FF $mode, before"
+write_slack_summary $reports/cts_hold_${mode}${tag}_before.txt "$corner $mode, before"
 if {[catch {repair_timing -hold -hold_margin $::env(TOP_CTS_HOLD_MARGIN_PS) \
                -max_buffer_percent $::env(TOP_CTS_HOLD_BUFFER_PCT) -verbose} message]} {
   puts "hold repair stopped: $message"
@@ -25,7 +35,7 @@ detailed_placement
 check_placement -verbose
 
 estimate_parasitics -placement
-write_slack_summary $reports/cts_hold_${mode}_after.txt "FF $mode, repaired"
-puts [exec cat $reports/cts_hold_${mode}_before.txt $reports/cts_hold_${mode}_after.txt]
+write_slack_summary $reports/cts_hold_${mode}${tag}_after.txt "$corner $mode, repaired"
+puts [exec cat $reports/cts_hold_${mode}${tag}_before.txt $reports/cts_hold_${mode}${tag}_after.txt]
 
 write_db $build/$::env(HOLD_TO).odb
