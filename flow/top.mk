@@ -110,10 +110,10 @@ TOP_GRT_ADJUSTMENTS  := $(GRT_ADJUSTMENTS) M7 0.05
 TOP_GRT_ITERATIONS   := 100
 TOP_GRT_SETUP_MARGIN_PS := 10
 TOP_DRT_THREADS      := 12
-# The top's first full pass: the router stops after this many passes and the
-# database is kept with the violations left, so that fill, GDS, views and
-# sign-off run on it and show every class of fault. T13's three passes took
-# 78, 88 and about 50 minutes on 7 threads.
+# The top's first full pass: the router's last pass is the one numbered here
+# (the first is 0), and the database is kept with the violations left, so
+# that fill, GDS, views and sign-off run on it and show every class of
+# fault. T16's first three passes took 65, 66 and 63 minutes on 12 threads.
 TOP_DRT_END_ITER     := 3
 TOP_DRT_KEEP_VIOLATIONS := 1
 TOP_FILL_CELLS       := $(DRT_FILL_CELLS)

@@ -635,3 +635,109 @@ The partition's figure is own-utilization's on V13's final database (cell
 area 5,956.5 um2 over 10,618.6 um2 of free area; V12's was 56.2%); the top's is the same
 script on T13's tree database (8,761.3 um2 over 37,567.8 um2), with the four
 partitions outside its free area.
+
+13 Rebuild and the top's first full pass (runs T15 to T17)
+==========================================================
+
+The machine that held the build folder was replaced, so both levels were
+built again from the committed files, starting from an empty folder.
+
+``make vpair-views`` rebuilt the partition in 82 minutes of stage time
+(synthesis 1 minute, placement 5, tree 2, repair on global routes 11,
+global route 9, detailed route 44, fill, extraction, reports and views 6).
+Its whole sign-off run (``signoff run signoff/vsw_vpair.toml -j 6
+--record`` on 07bdca0, 30 minutes) ended SIGNOFF OPEN with the same verdict
+and the same 14 figures as V13's first build, to the last digit (setup
++125.48 ps at SS, hold +5.38 ps at FF, 21.531 mW, 298,548 um of wire), so
+the flow repeats exactly from synthesis and V13 names both builds. The
+vault-budget ``tool:`` row was tried again on the installed command
+(signoff 1.6d) and still reads [0.3582, 2.358] ns in and [0.1418, 2.642]
+ns out against the divider's buffer; ``make own-vault-budgets`` passes.
+
+Run T15 is the top from synthesis on the rebuilt partition's views with
+c0b48ec's files. Its tree and global route repeat T14's figures exactly
+(clk_core sinks 274.4 to 340.5 ps, 334 hold misses at FF after the tree's
+repair, setup +15.1 ps and hold -139.5 ps on 537 endpoints at SS on global
+routes, no overflow). Its detailed routing was not run.
+
+Run T16 (07bdca0, on T15's placement) changes two things in the top's
+tree, each read off T15's tree database:
+
+- The partition branch. One BUFx16f at the foot of the drop from the
+  clk_core pin drove the lines to all four partition pins, 250 um of wire
+  in all, and put even the near pins (u_vp1, u_vp2) at 147 ps, of which 54
+  ps were the drop and that buffer. Each pin now has a line of its own,
+  driven by its own buffer at the foot of the drop, with repeaters spaced
+  evenly beyond TOP_CTS_REPEATER_UM.
+- The top's own clk_core registers. The tree builder left them spread over
+  274 to 341 ps, so registers at 274 ps lay about 140 ps before the
+  partitions' (pin plus about 200 ps inside). Each leaf net with a top
+  clk_core register earlier than 310 ps now gets one BUFx4 SLVT between its
+  driver and its registers, unless its latest register is already later
+  than 322 ps; two rounds delayed 715 leaf nets.
+
+Tree stage, SS, placement estimates:
+
+=========================================  ===============  ===============  ==========
+Figure                                     T14 / T15        T16              Limit
+=========================================  ===============  ===============  ==========
+Partition clock pins' arrival              147 to 180 ps    135 to 178 ps
+Top clk_core sinks                         274 to 341 ps    310 to 344 ps    350
+Top clk_core skew                          66.1 ps          33.5 ps          80
+clk_link sinks                             315 to 374 ps    315 to 374 ps    420
+clk_link to clk_core crossing skew         85.1 ps          47.7 ps          80
+clk_core to clk_link crossing skew         25.6 ps          22.5 ps          80
+Hold misses at FF after the tree's repair  334 (-30.3 ps)   7 (-34.6 ps)     0
+Hold buffers at FF                         11,211           11,355
+Setup WNS, SS, after the tree's repair     +32.2 ps         +24.1 ps         0
+=========================================  ===============  ===============  ==========
+
+With the partition's own clk_core tree at 196 to 236 ps from its pin
+(V13, own-clock-skew at SS), the partitions' registers would lie at about
+331 to 414 ps, and the skew across the hierarchy would be about 104 ps
+(T14: about 181). That figure adds two sources and has not been measured
+by the own script, which needs the routed top.
+
+T16's global route has no overflow and setup +11.0 ps at SS after repair,
+but hold at SS misses on 522 endpoints (-150.6 ps), and 511 of them are
+link inputs (``lnk*_rx_flit`` to ``u_lnk_rx*.pin_flit``). The requirements
+set their minimum input delay at 10% of the link clock's period, 250 ps
+after the ideal clk_link edge at the clk_core pin, and the pin registers
+sit about 350 ps behind that pin at SS, so the data has to be held back by
+about 150 ps there. The flow repaired hold at FF only, where the tree is
+faster. Run T17 (2ee6e2c, on T16's placement) repairs hold at SS after FF,
+and frees the kit's delay cells (HB1xp67 to HB4xp67, RVT) for it, which the
+flow's bar on weak cells had excluded:
+
+=========================================  ===============  ===============  ==========
+Figure                                     T16              T17              Limit
+=========================================  ===============  ===============  ==========
+Hold cells at FF / SS                      11,355 / 0       8,902 / 715
+Hold misses at FF after the tree           7 (-34.6 ps)     0 (+9.9 ps)      0
+Hold misses at SS after the tree           502 (-96.6 ps)   0 (+7.9 ps)      0
+Setup WNS, SS, after the tree              +24.0 ps         +25.4 ps         0
+Global route: overflow                     0                0                0
+Global route: setup WNS, SS                +11.0 ps         +11.9 ps         0
+Global route: hold misses, SS              522 (-150.6 ps)  137 (-38.0 ps)   0
+=========================================  ===============  ===============  ==========
+
+T17's tree is the one the next top run routes. T16 was already in detailed
+routing when T17's figures came in, and two top routers do not fit in the
+machine's memory together.
+
+T16's detailed routing ran to the top's pass limit (TOP_DRT_END_ITER = 3,
+so passes 0 to 3) in 3 hours 37 minutes on 12 threads, holding up to about
+30 GB: 19,725, 5,554, 4,922 and 2,749 violations after its four passes
+(T13: 25,233, 5,987 and 5,324 after three). Binned by 20 um, 2,458 of the
+last 2,749 lie within 20 um of the west edge between y = 160 and 260 um,
+where the 1,040 link pins stand on M4 and M6 (``flow/common/drc_bins.py``; Lef58EolKeepOut 1,160, Short
+771, Metal 310, cut spacing 288, end-of-line spacing 184; M4 869, M3 547,
+M5 511); the rest are a few tens in each channel mouth at the south edge.
+So the partitions, the band and the register files route, and the link
+pins' escape is what the top's routing calls for next: the register-file
+move of T14 did not clear it. The stage's last line, which writes
+``droute.odb``, failed because its script was changed on disk while the
+router ran; the same database had been saved as ``route_failed.odb`` by
+the line before, and was copied to ``droute.odb`` for fill. The router's
+report is ``build/vsw_top/reports/route_drc.rpt``.
+

@@ -39,6 +39,9 @@ V12  49d83b6  vsw_vpair  final (GDS)     +71.9     0         +6.9 FF    0       
 T13  49d83b6  vsw_top    route (3 pass)  +13.2 GR  0         -134.7 SS  0          5,324   37,568 um2, 23%
 T14  8a710eb  vsw_top    cts             +32.2     0         -30.3 FF   n/a        n/a     37,571 um2, 19%
 V13  9602efb  vsw_vpair  final (GDS)     +125.5    0         +5.4 FF    0          0       81.6 x 130.1 um, 56.1%
+T15  c0b48ec  vsw_top    route (global)  +15.1 GR  0         -139.5 SS  0          n/a     37,571 um2, 19%
+T16  07bdca0  vsw_top    route (4 pass)  +11.0 GR  0         -150.6 SS  0          2,749   37,571 um2, 19%
+T17  2ee6e2c  vsw_top    route (global)  +11.9 GR  0         -38.0 SS   0          n/a     37,571 um2, 19%
 ===  =======  =========  ==============  ========  ========  =========  =========  ======  ==========================
 
 V1 had NUM_ENTRIES = 16 (29,611 placed cells), V2 the chosen 12 (25,614).
@@ -114,3 +117,16 @@ run's (SIGNOFF OPEN, on db8ba23), and it is the partition in place from
 then on (V12 moved to ``build/vsw_vpair_v12``). Its detailed routing was
 stopped once, to leave T13 the memory, and run again from its global
 routes.
+
+The build folder was lost with the machine that held it, and both levels
+were built again from an empty folder (``first-pass.rst``, section 13).
+V13 rebuilt from synthesis on 07bdca0 gave its whole sign-off run's 14
+figures to the last digit, so it keeps its row. T15 is the top from
+synthesis on the rebuilt views with c0b48ec's files; it repeats T14's tree
+and global-route figures exactly, and its detailed routing was not run.
+T16 is T15's placement with the top tree's partition branch and early
+clk_core leaves changed; its detailed routing ran four passes (0 to 3), the
+limit set for the top's first full pass, and its DRC column is the router's
+count after them. T17 is T16's placement with hold repaired at SS as well as FF;
+it was stopped after its global route, since T16 held the memory for
+detailed routing.

@@ -44,19 +44,20 @@ the register files rest on their typical-only model and are estimates.
 | Top die                                  | L outline, W = 1.4 H  | 372.708 x 266.220 um, notch 130.464 x 106.650 um, 23.3% after the tree | run T13 (49d83b6) |
 | Setup WNS at placement, partition / top  | within 5% (-62 ps)    | +176.5 ps / +79.5 ps                   | runs V7 and T10                      |
 | Setup / hold, partition, routed          | 0 / 0                 | +125.5 ps SS / +5.4 ps FF, no removal miss | run V13 (9602efb)                |
-| clk_core insertion, top / partition sinks| 350 / 595 (450) ps    | 341 / 455 ps                           | run T14 tree on V13 (placement estimates) |
+| clk_core insertion, top / partition sinks| 350 / 595 (450) ps    | 344 / 454 ps                           | run T16 tree on V13 (placement estimates) |
 | clk_core / clk_vault in the partition    | (from its pin)        | 196 to 236 / 255 to 286 ps SS (own-clock-skew, driving cell left out) | run V13 (9602efb) |
 | clk_link / clk_vault insertion           | 420 / 714 ps          | 415 / 546 ps                           | runs T11 and V9                      |
-| Skew per domain, partition / top         | 80 ps                 | 40.3 and 31.0 (own-clock-skew) / 66.1 and 58.7 ps | runs V13 and T14 (tree)   |
-| Skew across the hierarchy                | 100 ps                | about 181 ps (sinks 274 to 455 ps)     | run T14 tree on V13                  |
-| Crossing skew, partition / top           | 80 / 80 ps            | 70.8 core to vault, 72.9 vault to core (flow) / 83.4 ps (tree) | runs V13 and T14 |
+| Skew per domain, partition / top         | 80 ps                 | 40.3 and 31.0 (own-clock-skew) / 33.5 and 58.7 ps | runs V13 and T16 (tree)   |
+| Skew across the hierarchy                | 100 ps                | about 104 ps, estimated (top 310 to 344 ps, partitions about 331 to 414 ps) | run T16 tree on V13, not measured by own-clock-skew |
+| Crossing skew, partition / top           | 80 / 80 ps            | 70.8 core to vault, 72.9 vault to core (flow) / 47.7 ps (tree) | runs V13 and T16 |
 | Clock-pin slew at TT, partition          | 60 ps                 | 58.7 ps on u_vault_a.u_vq.col_q[6]     | run V13 (9602efb)                    |
 | SLVT share, top / partition              | at most 35%           | 7.0% / 11.4%                           | `make own-slvt`: runs T13 (tree) and V13 |
 | Static IR drop, partition / top          | 0.5% / 2.5%           | 0.374% (VSS) / not run                 | run V13 (9602efb)                    |
 | Power, partition, workload activity      |                       | 21.5 mW (register files estimated)     | run V13 (9602efb)                    |
 | Coverage, lines / branches               | 90% / 90%             | 100% / 100% (partition, 495 lines, 222 branches) | run V13 (9602efb)         |
 | Routing, DRC, LVS, partition             | no violation          | 0 router violations, DRC clean on the 36 windows checked, LVS clean | run V13 (9602efb) |
-| Sign-off                                 | SIGNOFF PASS          | partition SIGNOFF OPEN (every check passes but the sdc tool row); top not routed | run V13 (db8ba23) |
+| Routing, top                             | no violation          | 2,749 router violations after four passes (2,458 at the link pins) | run T16 (07bdca0) |
+| Sign-off                                 | SIGNOFF PASS          | partition SIGNOFF OPEN (every check passes but the sdc tool row, on db8ba23 and again on 07bdca0); top not run | run V13 |
 
 ## State
 
@@ -72,7 +73,7 @@ pass the bars at both levels, the survivors explained in
 `runs/first-pass.rst`); constraints for both modes at both levels; the
 floorplan and scan check; `signoff --early` at both levels; the divider
 alignment simulation, the four-state run and the scan shift simulation
-through all 24 chains; the vault-pin multicycle's proof by flat timing on
+through the partition's 4 chains and the top's 20; the vault-pin multicycle's proof by flat timing on
 the real clk_vault (+1,383 ps). The partition (run V13) is routed with no
 router violation, streamed to GDS, and its views are written one corner a
 session; its whole sign-off run ends SIGNOFF OPEN, every check passing but
@@ -82,23 +83,27 @@ at FF, clock-pin slew (58.7 ps against 60), electrical limits, routing,
 DRC, LVS, grid, IR drop, equivalence, crossings, coverage and mutants; its
 core-to-vault crossing skew is 70.8 ps on its own extraction.
 
-Open, and listed in `signoff/pending` and `runs/first-pass.rst` (section
-11): the top is not routed, so it has no GDS, views or sign-off run, and
-flat timing has not run on extracted parasitics. Run T13 (the top on V12's
-views) was stopped after three detailed-routing passes (5,324 violations
-left, about 50 minutes a pass at 28 to 29 GB), half of them in the strip
-between the west edge's thousand link pins and the egress register files
-11.5 um from it. Run T14 moves those register files 30 um from the edge and
-holds clk_core's pin above the middle of the partitions' clock pins (the pin
-placer had put it 338 um of wire from u_vp0's); its global route has no
-overflow and setup +15.1 ps at SS after repair, and its detailed routing
-was started at the end of the session. The clock across the hierarchy stays
-the main closure item: T14's tree (on V13's views, placement estimates)
-puts the top's clk_core sinks at 274 to 341 ps and the partitions' at 327
-to 455 ps from the top's pin, against 350 and the derived 450, so the skew
-across the hierarchy is about 181 ps against 100, and hold at the top
-misses at partition inputs (537 endpoints at SS on T14's global routes),
-whose views ask about 200 ps of hold. The design is not signed off.
+Open, and listed in `signoff/pending` and `runs/first-pass.rst` (sections
+11 and 13): the top has a routed database (run T16, 07bdca0) but not a clean
+one. Its detailed routing ran the four passes set for the top's first full
+pass and left 2,749 violations, 2,458 of them within 20 um of the west edge
+where the 1,040 link pins stand; the partitions, the band and the register
+files route. Its GDS, views and whole sign-off run, flat timing on
+extracted parasitics and the own scripts across the hierarchy had not run
+when these figures were written. T16's tree puts the top's clk_core
+registers at 310 to 344 ps (skew 33.5 ps, clk_link-to-clk_core crossings
+47.7 ps; T14: 274 to 341, 66.1 and 83.4) and the partition pins at 135 to
+178 ps, so the skew across the hierarchy is estimated at about 104 ps
+against 100 (tree stage, placement estimates, not yet measured by
+own-clock-skew). T16's global routes miss hold at SS on 522 endpoints, 511
+of them link inputs (a 250 ps minimum input delay against pin registers
+about 350 ps behind the clk_core pin); run T17 repairs hold at SS as well
+and has none after its tree and 137 (-38.0 ps) on its global routes, and is
+the tree that the next top run routes. The design is not signed off.
+
+The build folder was lost with the machine that held it; both levels were
+built again from the committed files, and the partition's whole sign-off
+run repeated V13's figures to the last digit.
 
 ## Tools
 
