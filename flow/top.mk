@@ -287,9 +287,18 @@ $(TOP_VIEW_DIR)/vsw_top.lef $(TOP_VIEW_DIR)/vsw_top.v: $(TOP_VIEW_DIR)/vsw_top_s
 $(TOP_VIEW_DIR)/vsw_top_%.lib: $(TOP_VIEW_DIR)/vsw_top.spef flow/top/views.tcl $(TOP_CORNER_TCL) $(TOP_SDC)
 	$(call top_stage,views_$*,env VIEW_CORNER=$* $(OPENROAD) flow/top/views.tcl)
 
+# Picture of the routed top, M2 to M7, reduced to 32 colours
+$(TOP_BUILD)/reports/final.png: $(TOP_BUILD)/final.odb flow/common/layout_image.tcl
+	$(call top_stage,final_image,env IMAGE_BUILD=$(TOP_BUILD) IMAGE_LAYERS="M2 M3 M4 M5 M6 M7" IMAGE_WIDTH=$(TOP_IMAGE_WIDTH) \
+	  QT_QPA_PLATFORM=offscreen timeout 600 openroad -no_init -no_splash -gui flow/common/layout_image.tcl)
+	convert $@ -colors 32 PNG8:$@
+
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
+.PHONY: top-image
+top-image: $(TOP_BUILD)/reports/final.png
+
 .PHONY: top-abstract top-synth top-floorplan top-pdn top-scan top-place clean-top
 .PHONY: top-tree-views top-cts top-grt top-route top-final top-views top
 

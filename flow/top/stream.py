@@ -37,7 +37,9 @@ kit_names = {cell.name for cell in kit.each_cell()}
 # ----------------------------------------------------------------------------
 # The partition's kit cells are emptied, so that the kit's own layouts are
 # read once below, and its vias are renamed, because the top's vias carry the
-# same names.
+# same names. Its register files keep their name: they are the same empty
+# black box as the top's, and sign-off finds them by the master's name.
+allowed = re.compile(allow_empty)
 partition = pya.Layout()
 partition.read(partition_gds)
 partition_top = partition.top_cell()
@@ -47,7 +49,7 @@ if layout.cell(partition_top.name) is None:
 for cell in partition.each_cell():
     if cell.cell_index() == partition_top.cell_index():
         continue
-    if cell.name in kit_names:
+    if cell.name in kit_names or allowed.fullmatch(cell.name):
         cell.clear()
     else:
         cell.name = f"{partition_top.name}_{cell.name}"
@@ -69,7 +71,6 @@ output.create_cell(top_cell).copy_tree(top)
 
 # A cell with no layout is an error unless it is a register file, which has
 # none in the kit and stays an empty black box.
-allowed = re.compile(allow_empty)
 errors = 0
 for cell in output.each_cell():
     if cell.is_empty():

@@ -18,8 +18,11 @@ placement stage of 2c79eeb): the L outline with the notch at the north-east,
 the four partitions along the south edge and the top logic with the eight
 egress register files by the west edge. The routed partition of run V13
 (9602efb), M2 to M6, is in `doc/images/vsw_vpair_routed.png`
-(`make vpair-image`, written by `flow/common/layout_image.tcl`), and its
-placement density map of run V7 (065bd78) in `doc/images/vsw_vpair_placed.png`.
+(`make vpair-image`, written by `flow/common/layout_image.tcl`), its
+placement density map of run V7 (065bd78) in `doc/images/vsw_vpair_placed.png`,
+and the top of run T16 (07bdca0), routed to the first full pass's four router
+passes with 2,749 violations left, M2 to M7 with the power straps, in
+`doc/images/vsw_top_routed.png` (`make top-image`).
 
 ## Targets and results
 
