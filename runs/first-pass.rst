@@ -741,3 +741,57 @@ router ran; the same database had been saved as ``route_failed.odb`` by
 the line before, and was copied to ``droute.odb`` for fill. The router's
 report is ``build/vsw_top/reports/route_drc.rpt``.
 
+
+T16 was filled, streamed (the merge had renamed the partition's empty
+register-file cells, so the first stream failed; they now keep the
+master's name) and extracted, and ``signoff run signoff/vsw_top.toml -j 10
+--record`` ran on it (c0bb90f). This is the top's first whole sign-off run
+of a routed database. Its results as the command printed them, check by
+check (the run's timing audit, behind sdc, constrained and exceptions, and
+the checks after it were still running when this was written; see below):
+
+- lock, size, design, bench, coverage and mutants pass.
+- equiv, rtl, placement, grid, antenna, parasitics, corners and power pass;
+  their pending rows, which said the top had no final netlist or database,
+  failed as stale and were taken out.
+- structure (open): the top's configuration lists neither its two scan
+  lock-up latches nor its 23 unread inputs under [[allow]], as the
+  partition's does.
+- crossings (open): the AHB handshake's 79 clk_fab-clk_core crossings and,
+  in shift mode, rst_n into two synchronizers have no [[crossing]] entry;
+  the ahb_hresetn synchronizer entry fails its structure, since ahb_if's
+  reset is the pin OR its synchronized copy.
+- gatesim (open): every test of the synthesized top fails from seeds 2 and
+  3 at 1 ns on the partition's RTL assertion a_vault_reset_held, whose own
+  registers start at random values there (the top's gate-level runs model
+  the partitions by their RTL).
+- macros (open): the partition's final LEF differs from the abstract that
+  the top was built with (written from the placed partition) in 12 places,
+  the implant-layer obstructions among them.
+- lvs (open): 95 shorts, at the router's unfinished violations.
+- electrical (open): slew over its limit on 316 pins at SS, the worst the
+  link FIFOs' scan-enable pins (0.471 ns against 0.32); one port buffer 0.8
+  fF over its capacitance limit.
+- slack (open): setup -36.7 ps at SS (12 endpoints); hold -126.4 ps at SS
+  (515, the link inputs that T17 repairs), -62.5 ps at TT (452), -68.7 ps
+  at FF (450); shift hold -229.4 ps at SS (41).
+- drc (open): 206 of the die's 1,026 windows checked; 16 rules broken
+  beyond a stock block's. The twelve that the log prints lie at the link
+  pins' strip (M3 to M7 width, spacing and bend rules at x below 1.2 um),
+  but for eight M5 bends at the south edge (x = 178.4 um); the other four
+  are in the run's report.
+
+The own scripts on the routed levels (``make own-clock-skew own-slvt
+own-utilization``, on the flow's extraction of each level): the partition
+passes at SS and FF; the top fails at SS on clk_link's skew (88.9 ps
+against 80; its tree stage read 58.7) and passes at FF; across the
+hierarchy clk_core spans 276 to 398 ps at SS, 121.3 ps against 100
+(u_vp1 and u_vp2, whose pins arrive at 111 to 116 ps, have their
+registers at 306 to 352 ps; u_vp0 and u_vp3, at 155 to 162 ps, at 350 to
+398), and 92.2 ps at FF, which passes. clk_vault's skew over the four
+partitions is 82.0 ps at SS, within 100. After routing, the top's own
+clk_core registers start at 276 ps, 34 ps earlier than the tree stage
+read. The SLVT share is 8.4% at the top and utilization 23.8% (8,939.2
+um2 over 37,571.1 um2). So the hierarchy's skew wants the near partitions'
+pins delayed towards the far ones' and the top's early registers raised
+further, judged after routing rather than at the tree.

@@ -50,17 +50,17 @@ the register files rest on their typical-only model and are estimates.
 | clk_core insertion, top / partition sinks| 350 / 595 (450) ps    | 344 / 454 ps                           | run T16 tree on V13 (placement estimates) |
 | clk_core / clk_vault in the partition    | (from its pin)        | 196 to 236 / 255 to 286 ps SS (own-clock-skew, driving cell left out) | run V13 (9602efb) |
 | clk_link / clk_vault insertion           | 420 / 714 ps          | 415 / 546 ps                           | runs T11 and V9                      |
-| Skew per domain, partition / top         | 80 ps                 | 40.3 and 31.0 (own-clock-skew) / 33.5 and 58.7 ps | runs V13 and T16 (tree)   |
-| Skew across the hierarchy                | 100 ps                | about 104 ps, estimated (top 310 to 344 ps, partitions about 331 to 414 ps) | run T16 tree on V13, not measured by own-clock-skew |
+| Skew per domain, partition / top         | 80 ps                 | 40.3 and 31.0 / clk_link 88.9 ps at SS, FF within (own-clock-skew) | runs V13 and T16 (routed) |
+| Skew across the hierarchy                | 100 ps                | 121.3 ps at SS (clk_core sinks 276 to 398 ps), 92.2 ps at FF | `make own-clock-skew`: run T16 routed on V13 |
 | Crossing skew, partition / top           | 80 / 80 ps            | 70.8 core to vault, 72.9 vault to core (flow) / 47.7 ps (tree) | runs V13 and T16 |
 | Clock-pin slew at TT, partition          | 60 ps                 | 58.7 ps on u_vault_a.u_vq.col_q[6]     | run V13 (9602efb)                    |
-| SLVT share, top / partition              | at most 35%           | 7.0% / 11.4%                           | `make own-slvt`: runs T13 (tree) and V13 |
+| SLVT share, top / partition              | at most 35%           | 8.4% / 11.4%                           | `make own-slvt`: runs T16 (routed) and V13 |
 | Static IR drop, partition / top          | 0.5% / 2.5%           | 0.374% (VSS) / not run                 | run V13 (9602efb)                    |
 | Power, partition, workload activity      |                       | 21.5 mW (register files estimated)     | run V13 (9602efb)                    |
 | Coverage, lines / branches               | 90% / 90%             | 100% / 100% (partition, 495 lines, 222 branches) | run V13 (9602efb)         |
 | Routing, DRC, LVS, partition             | no violation          | 0 router violations, DRC clean on the 36 windows checked, LVS clean | run V13 (9602efb) |
 | Routing, top                             | no violation          | 2,749 router violations after four passes (2,458 at the link pins) | run T16 (07bdca0) |
-| Sign-off                                 | SIGNOFF PASS          | partition SIGNOFF OPEN (every check passes but the sdc tool row, on db8ba23 and again on 07bdca0); top not run | run V13 |
+| Sign-off                                 | SIGNOFF PASS          | partition SIGNOFF OPEN (every check passes but the sdc tool row, on db8ba23 and again on 07bdca0); top: first whole run on T16 open on routing, DRC, LVS, slack, electrical, crossings, structure, gatesim and macros (`runs/first-pass.rst`, section 13) | runs V13 and T16 (c0bb90f) |
 
 ## State
 
@@ -91,14 +91,18 @@ Open, and listed in `signoff/pending` and `runs/first-pass.rst` (sections
 one. Its detailed routing ran the four passes set for the top's first full
 pass and left 2,749 violations, 2,458 of them within 20 um of the west edge
 where the 1,040 link pins stand; the partitions, the band and the register
-files route. Its GDS, views and whole sign-off run, flat timing on
-extracted parasitics and the own scripts across the hierarchy had not run
-when these figures were written. T16's tree puts the top's clk_core
-registers at 310 to 344 ps (skew 33.5 ps, clk_link-to-clk_core crossings
-47.7 ps; T14: 274 to 341, 66.1 and 83.4) and the partition pins at 135 to
-178 ps, so the skew across the hierarchy is estimated at about 104 ps
-against 100 (tree stage, placement estimates, not yet measured by
-own-clock-skew). T16's global routes miss hold at SS on 522 endpoints, 511
+files route. It is streamed, its views are written, and its first whole
+sign-off run lists every class of fault that the top has now: routing, DRC
+and LVS at the link pins, hold at the link inputs, slew on the link FIFOs'
+scan enable, configuration entries that the top still lacks (crossings of
+the AHB handshake, lock-up latches, unread inputs), a gate-level failure of
+the partition's reset assertion under random power-up values, and the
+partition abstract that the top was built with. The clock across the
+hierarchy measures 121.3 ps at SS (92.2 at FF) against 100 on the routed
+levels, down from about 181 ps estimated on T14's tree: T16's tree puts the
+top's clk_core registers at 310 to 344 ps (skew 33.5 ps, clk_link-to-clk_core
+crossings 47.7 ps; T14: 274 to 341, 66.1 and 83.4) at the tree stage, and
+routing moved them to 276 to 316 ps. T16's global routes miss hold at SS on 522 endpoints, 511
 of them link inputs (a 250 ps minimum input delay against pin registers
 about 350 ps behind the clk_core pin); run T17 repairs hold at SS as well
 and has none after its tree and 137 (-38.0 ps) on its global routes, and is
