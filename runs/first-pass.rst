@@ -795,3 +795,49 @@ read. The SLVT share is 8.4% at the top and utilization 23.8% (8,939.2
 um2 over 37,571.1 um2). So the hierarchy's skew wants the near partitions'
 pins delayed towards the far ones' and the top's early registers raised
 further, judged after routing rather than at the tree.
+
+The run's later checks, as they ended (times from the run's start):
+
+- exceptions and constrained pass (74 minutes).
+- clocks (open): clock-pin slew at TT 98.9 ps against 60 on 37 of 11,308
+  pins, the link FIFOs' registers, in both modes.
+- sdc (fails, now a ``tool:`` row): the link ports' budgets are measured
+  against clk_link at the divider's buffer, 66 ps behind the clk_core pin
+  at SS ([0.1838, 0.9338] ns in, [0.06618, 1.166] ns out), as the vault
+  ports' are at the partition; no own check stands in for the link ports
+  yet.
+- ir (open): 3.42% on VDD and 4.79% on VSS against 2.5%, both at the
+  egress register files by the west edge (82 minutes).
+- routing (open): 34 of its 38 items fail, shorts and cut spacing at the
+  link nets among them (95 minutes).
+- levels (open): the partition's report says OPEN, on its tool row.
+- record: the run wrote the top's figures to ``runs/signoff.csv`` for the
+  first time; its pending row failed as stale and was taken out.
+- The verdict was SIGNOFF FAIL: 9 checks passed, and the failures were the
+  stale pending rows and the sdc item, which now stands as a ``tool:`` row.
+
+The run's figures: 39,739 synthesized cells at the top, 99,222 um2 of die,
+8,681.2 um2 of top cell area, 775,160 um of wire, 135.14 mW with each
+partition at its own run's 21.53 mW, setup -36.7 ps and hold -229.4 ps
+(shift, SS) at their worst.
+
+Own scripts across the hierarchy on the sign-off run's netlists and
+parasitics (``make own-crossing-skew own-flat-timing``): the crossing-skew
+table fails on clk_link to clk_core (-85.1 ps at SS, limit 80) and on the
+top's clk_core to the partitions' clk_vault (146.6 ps at SS and 109.6 ps at
+FF, limit 100); flat timing in func mode reads setup -36.7 ps at SS on
+clk_core, as sign-off's top run does, and hold at FF -72.3 ps on clk_core,
+-54.5 ps on clk_link and -35.7 ps on clk_vault; in shift mode setup at SS
+passes and hold at FF reads -174.0 ps on clk_core.
+
+Weaknesses found in this part, not yet mended:
+
+- The shared detailed-routing script's comment says the router ends
+  "after that many passes", where DRT_END_ITER names the last pass's
+  number (the first is 0). Mending it changes that stage's inputs and
+  reruns the partition's routing, so it waits for the next rebuild.
+- No own check stands in for the link ports' budgets, which sign-off's sdc
+  check measures against the link divider's buffer.
+- The skew across the hierarchy was judged at the tree stage and moved by
+  about 34 ps at the top's early registers through routing, so the next
+  tree changes need judging on routed figures.

@@ -52,15 +52,15 @@ the register files rest on their typical-only model and are estimates.
 | clk_link / clk_vault insertion           | 420 / 714 ps          | 415 / 546 ps                           | runs T11 and V9                      |
 | Skew per domain, partition / top         | 80 ps                 | 40.3 and 31.0 / clk_link 88.9 ps at SS, FF within (own-clock-skew) | runs V13 and T16 (routed) |
 | Skew across the hierarchy                | 100 ps                | 121.3 ps at SS (clk_core sinks 276 to 398 ps), 92.2 ps at FF | `make own-clock-skew`: run T16 routed on V13 |
-| Crossing skew, partition / top           | 80 / 80 ps            | 70.8 core to vault, 72.9 vault to core (flow) / 47.7 ps (tree) | runs V13 and T16 |
+| Crossing skew, partition / top / across  | 80 / 80 / 100 ps      | 70.8 core to vault, 72.9 vault to core (flow) / 85.1 ps / 146.6 ps at SS (`make own-crossing-skew`) | runs V13 and T16 (routed) |
 | Clock-pin slew at TT, partition          | 60 ps                 | 58.7 ps on u_vault_a.u_vq.col_q[6]     | run V13 (9602efb)                    |
 | SLVT share, top / partition              | at most 35%           | 8.4% / 11.4%                           | `make own-slvt`: runs T16 (routed) and V13 |
-| Static IR drop, partition / top          | 0.5% / 2.5%           | 0.374% (VSS) / not run                 | run V13 (9602efb)                    |
+| Static IR drop, partition / top          | 0.5% / 2.5%           | 0.374% (VSS) / 4.79% (VSS), 3.42% (VDD) | runs V13 (9602efb) and T16 (c0bb90f) |
 | Power, partition, workload activity      |                       | 21.5 mW (register files estimated)     | run V13 (9602efb)                    |
 | Coverage, lines / branches               | 90% / 90%             | 100% / 100% (partition, 495 lines, 222 branches) | run V13 (9602efb)         |
 | Routing, DRC, LVS, partition             | no violation          | 0 router violations, DRC clean on the 36 windows checked, LVS clean | run V13 (9602efb) |
 | Routing, top                             | no violation          | 2,749 router violations after four passes (2,458 at the link pins) | run T16 (07bdca0) |
-| Sign-off                                 | SIGNOFF PASS          | partition SIGNOFF OPEN (every check passes but the sdc tool row, on db8ba23 and again on 07bdca0); top: first whole run on T16 open on routing, DRC, LVS, slack, electrical, crossings, structure, gatesim and macros (`runs/first-pass.rst`, section 13) | runs V13 and T16 (c0bb90f) |
+| Sign-off                                 | SIGNOFF PASS          | partition SIGNOFF OPEN (every check passes but the sdc tool row, on db8ba23 and again on 07bdca0); top: first whole run on T16 SIGNOFF FAIL (stale pending rows, since removed, and the link-budget item, now a tool row), open on routing, DRC, LVS, slack, clocks, electrical, IR, crossings, structure, gatesim, macros and levels (`runs/first-pass.rst`, section 13) | runs V13 and T16 (c0bb90f) |
 
 ## State
 
@@ -102,7 +102,11 @@ hierarchy measures 121.3 ps at SS (92.2 at FF) against 100 on the routed
 levels, down from about 181 ps estimated on T14's tree: T16's tree puts the
 top's clk_core registers at 310 to 344 ps (skew 33.5 ps, clk_link-to-clk_core
 crossings 47.7 ps; T14: 274 to 341, 66.1 and 83.4) at the tree stage, and
-routing moved them to 276 to 316 ps. T16's global routes miss hold at SS on 522 endpoints, 511
+routing moved them to 276 to 316 ps. The top's static IR drop (3.4% on
+VDD, 4.8% on VSS at the egress register files, against 2.5%) and the
+clk_link-to-clk_core and clk_core-to-clk_vault crossings (85.1 ps against
+80 in the top, 146.6 ps against 100 across the hierarchy, at SS) are open
+too. T16's global routes miss hold at SS on 522 endpoints, 511
 of them link inputs (a 250 ps minimum input delay against pin registers
 about 350 ps behind the clk_core pin); run T17 repairs hold at SS as well
 and has none after its tree and 137 (-38.0 ps) on its global routes, and is
@@ -120,14 +124,15 @@ OpenSTA, Verilator 5, Icarus Verilog 13, KLayout, the ASAP7 platform of
 OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`, Python 3 with
 docutils, and rumur (Debian) for `make model`.
 
-One item of the command is held to be its own fault and stands in
+Two items of the command are held to be its own fault and stand in
 `signoff/pending` under a `tool:` reason: its `sdc` check measures the
 partition's vault budgets against clk_vault at the divider's output pin,
-while the specification states them against the ideal divided clock at the
-clk_core pin. `make own-vault-budgets` stands in for it: it evaluates the
-partition's constraints and holds every vault port to those budgets on a
-virtual clock without latency (seen to fail on a copy with a 2.4 ns input
-delay).
+and the top's link budgets against clk_link at the link divider's buffer,
+while the specification states both against the ideal divided clock at the
+clk_core pin. `make own-vault-budgets` stands in for the vault ports: it
+evaluates the partition's constraints and holds every vault port to those
+budgets on a virtual clock without latency (seen to fail on a copy with a
+2.4 ns input delay). No own check stands in for the link ports yet.
 
 ## Use
 
