@@ -110,8 +110,20 @@ TOP_CTS_LEAF_BUFFER  := BUFx12f_ASAP7_75t_SL
 TOP_CTS_CLUSTER_SIZE := 20
 TOP_CTS_CLUSTER_UM   := 30
 TOP_CTS_LEAF_REACH_UM := 10
+# A register farther than this from its leaf's driver moves to a nearer leaf
+# of the same root and depth once the trim buffers are in (the partition's
+# CTS_SINK_REACH_UM rule; run T24 saw 69.3 ps of clock-pin slew at TT on a
+# trim buffer's register 57 um away).
+TOP_CTS_SINK_REACH_UM := 30
 TOP_CTS_SETUP_MARGIN_PS := 20
 TOP_CTS_HOLD_MARGIN_PS  := 10
+# Shift mode's margin. In run T24 the one shift-mode hold path that needed
+# repair at the tree stage (u_ahb_if.fab_req, launched by clk_fab through the
+# test clock mux, into u_cfg_ctl.u_sync_req.meta) was repaired to +10.0 ps at
+# FF and read -3.2 ps routed. The repair on the routes cannot take it up:
+# a session holds one mode's constraints, and OpenSTA has no command that
+# clears them.
+TOP_CTS_SHIFT_HOLD_MARGIN_PS := 25
 # A repeater every 60 um (run T21's first tree) put the far partitions'
 # pins 12 ps later than every 110 um, since each stage costs more than the
 # wire it saves. No line gets a repeater from run T23: the farthest pin,
@@ -130,19 +142,24 @@ TOP_CTS_LINK_TRIM    := 0
 # Run T18's routed top clk_core registers lay about 37 ps earlier than the
 # tree stage's estimates, from 306.6 ps at SS, while the far partition's
 # latest clk_core register read 407.0: the hierarchy spanned 100.3 ps. The
-# estimates now aim at about 311 ps routed.
+# estimates now aim at about 311 ps routed. In run T24 the latest top
+# registers other than the partition reset register were trimmed leaves
+# of u_rs_xbar's FIFOs at up to 350.4 ps routed (sign-off extraction, the
+# constraints' driving cell left out), so the ceiling is 2 ps lower.
 TOP_CTS_TRIM_MIN_PS     := 348
-TOP_CTS_TRIM_CEILING_PS := 356
+TOP_CTS_TRIM_CEILING_PS := 354
 TOP_CTS_TRIM_BUFFER     := BUFx4_ASAP7_75t_SL
 TOP_CTS_TRIM_ROUNDS     := 5
 # Registers that drive the partitions' resets, and the window of estimated
 # clock arrival they are moved into. At 387.7 they were the top's latest
 # registers in run T18, 352.4 ps routed against the 350 ceiling, with the
-# crossing into the partitions' clk_vault at 86.2 of its 100 ps. The window
-# aims at 345 to 350 routed.
+# crossing into the partitions' clk_vault at 86.2 of its 100 ps. In run T24
+# rst_part_n[0] read 351.8 ps routed, the top's latest register, with that
+# crossing at 53.9 ps; the window is 6 ps earlier than T24's and aims at
+# about 340 to 346 routed.
 TOP_CTS_LATE_REGISTERS  := rst_part_n*
-TOP_CTS_LATE_MIN_PS     := 378
-TOP_CTS_LATE_MAX_PS     := 384
+TOP_CTS_LATE_MIN_PS     := 372
+TOP_CTS_LATE_MAX_PS     := 378
 TOP_CTS_LATE_REACH_UM   := 40
 
 # Hold repair is cut off at this many buffers, in percent of the cells, to
@@ -169,8 +186,9 @@ TOP_GRT_SLEW_MARGIN  := 25
 # on global routes. Run T21's request bus into u_vp2 and u_vp3 kept single
 # nets of about 200 um across the band on BUFx2 and INVx2 drivers, which the
 # global routes' estimate passed and which reached 0.463 ns of slew routed
-# against 0.32.
-TOP_MAX_WIRE_UM      := 100
+# against 0.32. At 100 um, run T24 still routed 7 request-bus nets of 67 to
+# 80 um from INVx1 drivers into u_vp1's and u_vp2's pins at up to 0.3725 ns.
+TOP_MAX_WIRE_UM      := 60
 TOP_GRT_HOLD_MARGIN_PS := 10
 TOP_DRT_THREADS      := 12
 # The router's last pass is the one numbered here (the first is 0), and the
@@ -192,7 +210,13 @@ TOP_FILL_CELLS       := $(DRT_FILL_CELLS)
 # after the route stage's slew repair had resized three of its hold cells.
 TOP_ECO_CORNER       := FF
 TOP_ECO_HOLD_MARGIN_PS := 10
-TOP_ECO_VARS         := TOP_ECO_CORNER TOP_ECO_HOLD_MARGIN_PS TOP_CTS_HOLD_CELLS TOP_CTS_HOLD_BUFFER_PCT \
+# Nets whose driver's setup slack at SS (func, extracted routes) is under
+# this take no hold cell from the repair at FF (flow/top/eco_guard.tcl). In
+# run T24 an HB4xp67 that the repair put ahead of a 39-load buffer cost
+# 108 ps at SS, and setup missed by 68.7 ps; a repair of 10 to 20 ps at FF
+# costs about twice that at SS.
+TOP_ECO_SETUP_GUARD_PS := 50
+TOP_ECO_VARS         := TOP_ECO_CORNER TOP_ECO_HOLD_MARGIN_PS TOP_ECO_SETUP_GUARD_PS TOP_CTS_HOLD_CELLS TOP_CTS_HOLD_BUFFER_PCT \
                         TOP_GRT_ADJUSTMENTS TOP_GRT_SLEW_MARGIN FLOW_DONT_USE
 
 export $(filter TOP_% VPAIR_PLACED VPAIR_SDC VPAIR_ABSTRACT VPAIR_TREE VPAIR_TIMING VPAIR_GDS,$(.VARIABLES))
@@ -242,7 +266,7 @@ TOP_FLOORPLAN_VARS := MACRO_MASTER TAP_CELL TAP_DISTANCE_UM TOP_ASPECT TOP_NOTCH
                       TOP_CLOCK_PIN_SPAN_UM TOP_LINK_PIN_LENGTH_UM TOP_LINK_KEEPOUT_UM
 TOP_PDN_VARS       := TOP_M7_PITCH_UM TOP_MESH_PITCH_UM TOP_M5_OFFSET_UM TOP_PIN_STRAP_PATTERN TOP_PIN_STRAP_LAYERS
 TOP_SCAN_VARS      := TOP_SCAN_CHAINS TOP_PLACE_DENSITY SCAN_LOCKUP SCAN_ROW_BAND_UM
-TOP_PLACE_VARS     := TOP_PLACE_DENSITY TOP_PLACE_PATHS TOP_SE_BUFFER TOP_SE_REGION_PINS TOP_IMAGE_WIDTH TOP_ROUTE_LAYERS TOP_CLOCK_LAYERS
+TOP_PLACE_VARS     := TOP_PLACE_DENSITY TOP_PLACE_PATHS TOP_SE_BUFFER TOP_SE_REGION_PINS TOP_IMAGE_WIDTH TOP_ROUTE_LAYERS TOP_CLOCK_LAYERS TOP_MAX_WIRE_UM
 
 $(TOP_BUILD)/synth.inputs: $(TOP_RTL) $(TOP_VPAIR_LIB) flow/common/synth.tcl flow/common/abc_speed.script FORCE
 	$(call record_inputs,$(TOP_SYNTH_VARS))
@@ -307,12 +331,12 @@ $(TREE_VIEWS)/vsw_vpair_tt.lib: $(TREE_VIEWS)/abstract.inputs | $(SS_LIBS)
 TOP_CORNER_TCL := $(TOP_STAGE_TCL) flow/common/corners.tcl flow/top/corners.tcl
 TOP_ALL_LIBS   := $(SS_LIBS) $(FF_LIBS) $(TT_LIBS)
 TOP_CTS_VARS   := FLOW_DONT_USE $(sort $(filter TOP_CTS_%,$(.VARIABLES)))
-TOP_ROUTE_VARS := $(sort $(filter TOP_GRT_% TOP_ROUTE_% TOP_CLOCK_%,$(.VARIABLES)))
+TOP_ROUTE_VARS := $(sort $(filter TOP_GRT_% TOP_ROUTE_% TOP_CLOCK_%,$(.VARIABLES))) TOP_MAX_WIRE_UM
 
 # $(call top_report,STAGE,CORNER[,ENVIRONMENT])
 top_report = $(call top_stage,$1_report_$2,env $3 REPORT_STAGE=$1 REPORT_CORNER=$2 $(OPENROAD) flow/top/report.tcl)
 
-$(TOP_BUILD)/cts.inputs: $(TOP_BUILD)/place.odb flow/top/cts.tcl flow/top/hold.tcl flow/top/report.tcl \
+$(TOP_BUILD)/cts.inputs: $(TOP_BUILD)/place.odb flow/top/cts.tcl flow/common/sinks.tcl flow/top/hold.tcl flow/top/report.tcl \
                          $(TOP_CORNER_TCL) $(TOP_SDC) $(TOP_TIMING_VIEWS) FORCE
 	$(call record_inputs,$(TOP_CTS_VARS))
 
@@ -331,7 +355,7 @@ $(TOP_BUILD)/route.inputs: $(TOP_BUILD)/cts.odb flow/top/route.tcl flow/top/repo
 $(TOP_BUILD)/grt.odb: $(TOP_BUILD)/route.inputs | $(TOP_ALL_LIBS)
 	$(call top_stage,route,$(OPENROAD) flow/top/route.tcl)
 
-$(TOP_BUILD)/detail.inputs: $(TOP_BUILD)/grt.odb flow/common/detail.tcl flow/top/detail.tcl flow/top/eco.tcl \
+$(TOP_BUILD)/detail.inputs: $(TOP_BUILD)/grt.odb flow/common/detail.tcl flow/top/detail.tcl flow/top/eco.tcl flow/top/eco_guard.tcl \
                             $(TOP_CORNER_TCL) $(TOP_SDC) $(addprefix $(VIEWS)/vsw_vpair_,ss.lib ff.lib tt.lib) FORCE
 	$(call record_inputs,TOP_ROUTE_LAYERS TOP_CLOCK_LAYERS TOP_DRT_THREADS TOP_DRT_END_ITER TOP_DRT_KEEP_VIOLATIONS $(TOP_ECO_VARS))
 

@@ -499,6 +499,22 @@ puts $hung "Early clk_core leaf nets delayed: $trimmed"
 close $hung
 
 # ----------------------------------------------------------------------------
+# Far registers onto a nearer leaf
+# ----------------------------------------------------------------------------
+# A trim buffer stands at its leaf's driver and takes the leaf's registers
+# wherever they lie: in run T24, clkbuf_trim_723 (a BUFx4) drove 20
+# registers, u_lnk_tx0.rd_ptr_seen[5] among them 57 um away, and 12 clock
+# pins saw up to 69.3 ps of slew at TT against 60. The partition's rule
+# (flow/common/sinks.tcl) runs on the finished leaves, trim buffers included,
+# before the partition reset registers get their delay buffers.
+source flow/common/sinks.tcl
+set hung [open $reports/cts_macro_clocks.txt a]
+puts $hung "Registers moved to a nearer leaf: [move_far_registers $::env(TOP_CTS_SINK_REACH_UM) $reports/cts_sink_moves.txt]"
+close $hung
+detailed_placement
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
 # Partition reset registers delayed
 # ----------------------------------------------------------------------------
 # The registers that drive the partitions' rst_core_n launch the only top
@@ -535,17 +551,7 @@ proc late_registers {} {
 # top's rst_core_n) took only the gate's enabled edges; sign-off's equiv and
 # rtl checks and every gate-level run failed on it.
 proc clock_root {net} {
-  while {1} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![regexp {^(BUF|INV|CKINV)} [[[$driver getInst] getMaster] getName]]} {
-      return [$net getName]
-    }
-    set input [[$driver getInst] findITerm A]
-    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
-      return [$net getName]
-    }
-    set net [$input getNet]
-  }
+  return [lindex [leaf_root $net] 0]
 }
 proc leaf_latest {core} {
   set latest [dict create]

@@ -36,8 +36,11 @@ if {$mode eq "func"} {
 # ahb_if's synchronizer the worst), which func mode does not time. That
 # repair leaves the clk_link registers untimed (see below); sign-off times
 # them.
+# Shift mode takes a margin of its own, since the repair on the routes reads
+# func mode alone (see TOP_CTS_SHIFT_HOLD_MARGIN_PS).
+set margin [expr {$mode eq "shift" ? $::env(TOP_CTS_SHIFT_HOLD_MARGIN_PS) : $::env(TOP_CTS_HOLD_MARGIN_PS)}]
 write_slack_summary $reports/cts_hold_${mode}${tag}_before.txt "$corner $mode, before"
-if {[catch {repair_timing -hold -hold_margin $::env(TOP_CTS_HOLD_MARGIN_PS) \
+if {[catch {repair_timing -hold -hold_margin $margin \
                -max_buffer_percent $::env(TOP_CTS_HOLD_BUFFER_PCT) -verbose} message]} {
   puts "hold repair stopped: $message"
 }
