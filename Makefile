@@ -111,7 +111,7 @@ define corner_reports
 	)
 endef
 
-$(VP)/cts.inputs: $(VP)/place.odb flow/vpair/cts.tcl flow/vpair/hold.tcl flow/vpair/report.tcl $(CORNER_TCL) \
+$(VP)/cts.inputs: $(VP)/place.odb flow/vpair/cts.tcl flow/common/sinks.tcl flow/vpair/hold.tcl flow/vpair/report.tcl $(CORNER_TCL) \
                   $(CONSTRAINTS)/vsw_vpair.func.sdc FORCE
 	$(call record_inputs,$(CTS_VARS))
 

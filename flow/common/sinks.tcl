@@ -1,6 +1,76 @@
 # ============================================================================
-# sinks.tcl : registers far from their leaf driver, onto a nearer leaf
+# sinks.tcl : clock sinks on the built trees, at either level
 # ============================================================================
+# Register files on the register trees (add_macro_clock_buffer), and
+# registers far from their leaf driver onto a nearer leaf
+# (move_far_registers).
+
+# ----------------------------------------------------------------------------
+# Register file clocks on the register trees
+# ----------------------------------------------------------------------------
+# Each clock pin gets a leaf buffer of its own beside the macro, driven from
+# the same net as the nearest leaf of its clock's register tree, so that it is
+# clocked with the registers that feed it or read it.
+proc leaf_nets {root} {
+  set leaves {}
+  set queue [list $root]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    set clocks_registers 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[regexp {^(BUF|INV)} [$master getName]]} {
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+            lappend queue [$output getNet]
+          }
+        }
+      } elseif {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]
+                && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+        set clocks_registers 1
+      }
+    }
+    if {$clocks_registers && [$net getFirstOutput] ne "NULL"} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+# The buffer is named name and its output net net_name; returns the buffer,
+# the leaf whose master it copies and the net that drives both.
+proc add_macro_clock_buffer {iterm root name net_name} {
+  set block [ord::get_db_block]
+  lassign [$iterm getAvgXY] found x y
+  set nearest ""
+  set best    ""
+  foreach net [leaf_nets $root] {
+    lassign [[[$net getFirstOutput] getInst] getLocation] u v
+    set distance [expr {abs($x - $u) + abs($y - $v)}]
+    if {$best eq "" || $distance < $best} {
+      set best    $distance
+      set nearest $net
+    }
+  }
+  set leaf   [[$nearest getFirstOutput] getInst]
+  set parent [[$leaf findITerm A] getNet]
+  set buffer [odb::dbInst_create $block [$leaf getMaster] $name]
+  set net    [odb::dbNet_create $block $net_name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  return [list $buffer $leaf $parent]
+}
+
+# ----------------------------------------------------------------------------
+# Far registers onto a nearer leaf
+# ----------------------------------------------------------------------------
 # The tree builder can hang a register on a leaf whose other registers lie
 # far away, and its clock pin then sees the leaf's wire across the distance.
 # In the partition's run V15 the clk_vault reset synchronizer's two flops, at

@@ -316,36 +316,8 @@ puts "Partition line nets at twice the spacing: [llength $line_nets]"
 # ----------------------------------------------------------------------------
 # Each clock pin gets a leaf buffer of its own beside the macro, driven from
 # the same net as the nearest leaf of its clock's register tree, so that it is
-# clocked with the registers that feed it or read it.
-proc leaf_nets {root} {
-  set leaves {}
-  set queue [list $root]
-  while {[llength $queue]} {
-    set queue [lassign $queue net]
-    set clocks_registers 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm getIoType] ne "INPUT"} {
-        continue
-      }
-      set master [[$iterm getInst] getMaster]
-      if {[regexp {^(BUF|INV)} [$master getName]]} {
-        foreach output [[$iterm getInst] getITerms] {
-          if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
-            lappend queue [$output getNet]
-          }
-        }
-      } elseif {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]
-                && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
-        set clocks_registers 1
-      }
-    }
-    if {$clocks_registers && [$net getFirstOutput] ne "NULL"} {
-      lappend leaves $net
-    }
-  }
-  return $leaves
-}
-
+# clocked with the registers that feed it or read it (flow/common/sinks.tcl).
+source flow/common/sinks.tcl
 set macro_buffers {}
 set hung [open $reports/cts_macro_clocks.txt w]
 foreach entry $macro_clocks {
@@ -355,29 +327,9 @@ foreach entry $macro_clocks {
   } else {
     set root $link_net
   }
-  lassign [$iterm getAvgXY] found x y
-  set nearest ""
-  set best    ""
-  foreach net [leaf_nets $root] {
-    lassign [[[$net getFirstOutput] getInst] getLocation] u v
-    set distance [expr {abs($x - $u) + abs($y - $v)}]
-    if {$best eq "" || $distance < $best} {
-      set best    $distance
-      set nearest $net
-    }
-  }
-  set leaf   [[$nearest getFirstOutput] getInst]
-  set parent [[$leaf findITerm A] getNet]
-  set name   "clkbuf_macro_[[$iterm getInst] getName]_[[$iterm getMTerm] getName]"
+  set name "clkbuf_macro_[[$iterm getInst] getName]_[[$iterm getMTerm] getName]"
   regsub -all {[.\[\]]} $name _ name
-  set buffer [odb::dbInst_create $block [$leaf getMaster] $name]
-  set net    [odb::dbNet_create $block ${name}_net]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $parent
-  [$buffer findITerm Y] connect $net
-  $iterm connect $net
-  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
-  $buffer setPlacementStatus PLACED
+  lassign [add_macro_clock_buffer $iterm $root $name ${name}_net] buffer leaf parent
   lappend macro_buffers $buffer
   puts $hung [format "%-44s %-10s %-28s %s" "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" \
     [$root getName] [$leaf getName] [$parent getName]]
@@ -507,7 +459,6 @@ close $hung
 # pins saw up to 69.3 ps of slew at TT against 60. The partition's rule
 # (flow/common/sinks.tcl) runs on the finished leaves, trim buffers included,
 # before the partition reset registers get their delay buffers.
-source flow/common/sinks.tcl
 set hung [open $reports/cts_macro_clocks.txt a]
 puts $hung "Registers moved to a nearer leaf: [move_far_registers $::env(TOP_CTS_SINK_REACH_UM) $reports/cts_sink_moves.txt]"
 close $hung

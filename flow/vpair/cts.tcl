@@ -110,66 +110,18 @@ set_dont_touch [get_cells *.u_cell]
 # ----------------------------------------------------------------------------
 # Each clock pin gets a leaf buffer of its own beside the macro, driven from
 # the same net as the nearest leaf of its clock's ungated register tree, so
-# that it is clocked with the registers that feed it.
-proc leaf_nets {root} {
-  set leaves {}
-  set queue [list $root]
-  while {[llength $queue]} {
-    set queue [lassign $queue net]
-    set clocks_registers 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm getIoType] ne "INPUT"} {
-        continue
-      }
-      set master [[$iterm getInst] getMaster]
-      if {[regexp {^(BUF|INV)} [$master getName]]} {
-        foreach output [[$iterm getInst] getITerms] {
-          if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
-            lappend queue [$output getNet]
-          }
-        }
-      } elseif {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]
-                && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
-        set clocks_registers 1
-      }
-    }
-    if {$clocks_registers && [$net getFirstOutput] ne "NULL"} {
-      lappend leaves $net
-    }
-  }
-  return $leaves
-}
-
+# that it is clocked with the registers that feed it (flow/common/sinks.tcl).
+source flow/common/sinks.tcl
 set macro_buffers {}
 set hung [open $reports/cts_macro_clocks.txt w]
 foreach entry $macro_clocks {
   lassign $entry iterm root
-  lassign [$iterm getAvgXY] found x y
-  set nearest ""
-  set best    ""
-  foreach net [leaf_nets $root] {
-    lassign [[[$net getFirstOutput] getInst] getLocation] u v
-    set distance [expr {abs($x - $u) + abs($y - $v)}]
-    if {$best eq "" || $distance < $best} {
-      set best    $distance
-      set nearest $net
-    }
-  }
-  set leaf   [[$nearest getFirstOutput] getInst]
-  set parent [[$leaf findITerm A] getNet]
-  set name   "clkbuf_macro_[[$iterm getInst] getName]_[[$iterm getMTerm] getName]"
+  set name "clkbuf_macro_[[$iterm getInst] getName]_[[$iterm getMTerm] getName]"
   regsub -all {[.\[\]]} $name _ name
-  set buffer [odb::dbInst_create $block [$leaf getMaster] $name]
   # The net takes its own name: a net named like an instance loses its
   # SPEF annotation in OpenSTA (STA-1652).
-  set net    [odb::dbNet_create $block clknet_[string range $name 7 end]]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $parent
-  [$buffer findITerm Y] connect $net
-  $iterm connect $net
+  lassign [add_macro_clock_buffer $iterm $root $name clknet_[string range $name 7 end]] buffer leaf parent
   lappend macro_buffers $buffer
-  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
-  $buffer setPlacementStatus PLACED
   puts $hung [format "%-44s %-10s %-28s %s" "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" \
     [$root getName] [$leaf getName] [$parent getName]]
 }
@@ -179,111 +131,10 @@ close $hung
 # ----------------------------------------------------------------------------
 # Far registers onto the nearest leaf
 # ----------------------------------------------------------------------------
-# The tree builder can hang a register on a leaf whose other registers lie
-# far away. In run V15 the clk_vault reset synchronizer's two flops, at
-# (30.7, 87.2) um, shared a leaf with ten registers 60 to 77 um south of
-# them, driven from (39.5, 22.1) um, and their clock pins saw 63.1 ps of slew
-# at TT against 60. A register farther than CTS_SINK_REACH_UM from its leaf's
-# driver moves to the leaf of the same root and depth (the same clock gate or
-# divider, the same number of buffers) whose driver is nearest, if that one
-# is within the reach.
-proc driver_of {net} {
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} {
-    return ""
-  }
-  return $driver
-}
-
-# The clock net above a leaf's buffers, and the number of buffers between.
-proc leaf_root {net} {
-  set depth 0
-  while {1} {
-    set driver [driver_of $net]
-    if {$driver eq "" || ![regexp {^(BUF|INV|CKINV)} [[[$driver getInst] getMaster] getName]]} {
-      return [list [$net getName] $depth]
-    }
-    set input ""
-    foreach iterm [[$driver getInst] getITerms] {
-      if {[$iterm getIoType] eq "INPUT" && [$iterm getNet] ne "NULL"} {
-        set input [$iterm getNet]
-      }
-    }
-    if {$input eq ""} {
-      return [list [$net getName] $depth]
-    }
-    set net $input
-    incr depth
-  }
-}
-
-proc register_clock_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] ne "INPUT"} continue
-    set inst   [$iterm getInst]
-    set master [$inst getMaster]
-    if {[string match clkload* [$inst getName]]} continue
-    if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} {
-      return {}
-    }
-    lappend pins $iterm
-  }
-  return $pins
-}
-
-set sink_reach [expr {int($::env(CTS_SINK_REACH_UM) * [$block getDbUnitsPerMicron])}]
-set leaves [dict create]
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  set driver [driver_of $net]
-  if {$driver eq "" || ![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} continue
-  if {![llength [register_clock_pins $net]]} continue
-  lassign [$driver getAvgXY] found x y
-  dict lappend leaves [leaf_root $net] [list $net $x $y]
-}
-
-set sink_moves {}
-dict for {key nets} $leaves {
-  foreach entry $nets {
-    lassign $entry net dx dy
-    foreach iterm [register_clock_pins $net] {
-      lassign [$iterm getAvgXY] found x y
-      set distance [expr {abs($x - $dx) + abs($y - $dy)}]
-      if {$distance <= $sink_reach} continue
-      set best ""
-      set best_distance $distance
-      foreach other $nets {
-        lassign $other other_net ox oy
-        set d [expr {abs($x - $ox) + abs($y - $oy)}]
-        if {$d < $best_distance} {
-          set best $other_net
-          set best_distance $d
-        }
-      }
-      set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-      if {$best eq "" || $best_distance > $sink_reach} {
-        # No leaf of its kind lies near: the register moves beside its
-        # driver, and is legalized with the tree.
-        [$iterm getInst] setLocation [expr {int($dx)}] [expr {int($dy)}]
-        [$iterm getInst] setPlacementStatus PLACED
-        lappend sink_moves [format "%-48s %-36s %8.1f -> beside the driver" $name [$net getName] \
-          [expr {$distance / double([$block getDbUnitsPerMicron])}]]
-        continue
-      }
-      $iterm disconnect
-      $iterm connect $best
-      lappend sink_moves [format "%-48s %-36s %8.1f -> %-36s %8.1f" $name [$net getName] \
-        [expr {$distance / double([$block getDbUnitsPerMicron])}] [$best getName] \
-        [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
-    }
-  }
-}
-set out [open $reports/cts_sink_moves.txt w]
-puts $out "Registers moved to a nearer leaf of the same root and depth, or beside their driver: [llength $sink_moves]"
-puts $out [join $sink_moves \n]
-close $out
-puts "Registers moved to a nearer leaf: [llength $sink_moves]"
+# The rule and its reason are in flow/common/sinks.tcl (run V15: the
+# clk_vault reset synchronizer 74 um from its leaf driver, 63.1 ps of clock
+# pin slew at TT against 60).
+move_far_registers $::env(CTS_SINK_REACH_UM) $reports/cts_sink_moves.txt
 
 # ----------------------------------------------------------------------------
 # Leaf buffers beside their registers
