@@ -124,6 +124,14 @@ TOP_CTS_HOLD_MARGIN_PS  := 10
 # a session holds one mode's constraints, and OpenSTA has no command that
 # clears them.
 TOP_CTS_SHIFT_HOLD_MARGIN_PS := 25
+# Setup guard of the hold repairs at FF, in ps of setup slack at SS: one pass
+# for each figure, nets under it left alone (guarded_hold_repair in
+# flow/top/corners.tcl). The tree stage's guard is read at placement
+# estimates, the routed repair's on the extracted routes. An HB4xp67 costs
+# about 109 ps at SS, and in runs T24 and T25 one at the output of
+# u_lnk_rx3.rd_ptr[0] turned about +55 ps into -53.7 ps (tree stage) and
+# -68.7 ps (sign-off).
+TOP_CTS_SETUP_GUARD_PS := 120 50
 # A repeater every 60 um (run T21's first tree) put the far partitions'
 # pins 12 ps later than every 110 um, since each stage costs more than the
 # wire it saves. No line gets a repeater from run T23: the farthest pin,
@@ -210,13 +218,7 @@ TOP_FILL_CELLS       := $(DRT_FILL_CELLS)
 # after the route stage's slew repair had resized three of its hold cells.
 TOP_ECO_CORNER       := FF
 TOP_ECO_HOLD_MARGIN_PS := 10
-# Nets whose driver's setup slack at SS (func, extracted routes) is under
-# this take no hold cell from the repair at FF (flow/top/eco_guard.tcl). In
-# run T24 an HB4xp67 that the repair put ahead of a 39-load buffer cost
-# 108 ps at SS, and setup missed by 68.7 ps; a repair of 10 to 20 ps at FF
-# costs about twice that at SS.
-TOP_ECO_SETUP_GUARD_PS := 50
-TOP_ECO_VARS         := TOP_ECO_CORNER TOP_ECO_HOLD_MARGIN_PS TOP_ECO_SETUP_GUARD_PS TOP_CTS_HOLD_CELLS TOP_CTS_HOLD_BUFFER_PCT \
+TOP_ECO_VARS         := TOP_ECO_CORNER TOP_ECO_HOLD_MARGIN_PS TOP_CTS_SETUP_GUARD_PS TOP_CTS_HOLD_CELLS TOP_CTS_HOLD_BUFFER_PCT \
                         TOP_GRT_ADJUSTMENTS TOP_GRT_SLEW_MARGIN FLOW_DONT_USE
 
 export $(filter TOP_% VPAIR_PLACED VPAIR_SDC VPAIR_ABSTRACT VPAIR_TREE VPAIR_TIMING VPAIR_GDS,$(.VARIABLES))

@@ -125,3 +125,126 @@ proc write_top_clock_report {file corner} {
   puts $out "capture less launch latency, and the largest magnitude in the skew column."
   close $out
 }
+
+# ----------------------------------------------------------------------------
+# Setup guard for hold repair at FF
+# ----------------------------------------------------------------------------
+# A session holds one corner, so hold repair at FF weighs its delay cells
+# against setup at FF alone. In runs T24 and T25 it put an HB4xp67 (109 ps
+# at SS) on the output of u_lnk_rx3.rd_ptr[0], ahead of the 39-load buffer
+# that also feeds a clock gate's enable, and setup at SS then missed by 53.7
+# to 68.7 ps. write_setup_guard, in an SS session with the func constraints
+# loaded, lists each net whose driver's worst setup slack is under the
+# largest of TOP_CTS_SETUP_GUARD_PS, with that slack in ps; a port's net
+# bears the port's name.
+proc write_setup_guard {file} {
+  set limit [tcl::mathfunc::max {*}$::env(TOP_CTS_SETUP_GUARD_PS)]
+  set guarded [dict create]
+  set timed 0
+  foreach kind {pin port} {
+    if {$kind eq "pin"} {
+      set drivers [get_pins -of_objects [get_cells *] -filter "direction == output"]
+    } else {
+      set drivers [get_ports -filter "direction == input"]
+    }
+    if {[llength $drivers] == 0} {
+      error "setup guard: no driver ${kind}s found"
+    }
+    foreach driver $drivers {
+      set slack [get_property $driver slack_max]
+      if {![string is double -strict $slack]} {
+        continue
+      }
+      incr timed
+      if {$slack < $limit} {
+        set net [expr {$kind eq "pin" ? [get_nets -quiet -of_objects $driver] : [get_nets -quiet [get_full_name $driver]]}]
+        if {$net ne ""} {
+          dict set guarded [get_full_name $net] $slack
+        }
+      }
+    }
+  }
+  if {$timed == 0} {
+    error "setup guard: no driver has a setup slack, the constraints or parasitics did not load"
+  }
+  set out [open $file w]
+  dict for {name slack} $guarded {
+    puts $out [list $name $slack]
+  }
+  close $out
+  puts [format "Setup guard: %d of %d timed drivers' nets under %.1f ps at SS" [dict size $guarded] $timed $limit]
+}
+
+# guarded_hold_repair runs hold repair once for each figure of
+# TOP_CTS_SETUP_GUARD_PS, the largest first: the listed nets under that
+# figure are dont_touch during the pass, so that delay goes where setup at
+# SS has room, and a hold miss behind nets with little room is repaired in
+# the later pass nearer its load. A net under the smallest figure takes no
+# delay cell at FF. The timer's names are the database's without the escapes
+# before brackets. Returns the number of listed nets not in the database.
+proc guarded_hold_repair {file margin args} {
+  set by_name [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    dict set by_name [string map {\\ ""} [$net getName]] $net
+  }
+  set listed [dict create]
+  set missing 0
+  set in [open $file r]
+  foreach line [split [string trim [read $in]] \n] {
+    if {$line eq ""} continue
+    lassign $line name slack
+    if {[dict exists $by_name $name]} {
+      dict set listed [dict get $by_name $name] $slack
+    } else {
+      incr missing
+    }
+  }
+  close $in
+  foreach guard [lsort -real -decreasing $::env(TOP_CTS_SETUP_GUARD_PS)] {
+    set held {}
+    dict for {net slack} $listed {
+      if {$slack < $guard && ![$net isDoNotTouch]} {
+        $net setDoNotTouch 1
+        lappend held $net
+      }
+    }
+    puts "Hold repair with [llength $held] nets under $guard ps of SS setup held ($missing listed nets not found)"
+    if {[catch {repair_timing -hold -hold_margin $margin {*}$args -verbose} message]} {
+      puts "hold repair stopped: $message"
+    }
+    foreach net $held {
+      $net setDoNotTouch 0
+    }
+  }
+  return $missing
+}
+
+# ----------------------------------------------------------------------------
+# Inputs of dont_touch cells
+# ----------------------------------------------------------------------------
+# The resizer cannot put a buffer ahead of a dont_touch pin and stops on it
+# (RSZ-3006): run T25's first route stage did so on link_phase, the enable
+# of the link divider's clock gate, at a 60 um wire limit. Such nets are held
+# dont_touch around repair_design; returns the nets held.
+proc hold_dont_touch_inputs {} {
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![$inst isDoNotTouch]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
+        continue
+      }
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+  }
+  puts "Nets into dont_touch cells held: [join [lmap net $held {$net getName}] {, }]"
+  return $held
+}
+
+proc release_nets {nets} {
+  foreach net $nets {
+    $net setDoNotTouch 0
+  }
+}

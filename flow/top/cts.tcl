@@ -626,5 +626,6 @@ check_placement -verbose
 estimate_parasitics -placement
 write_slack_summary $reports/cts_setup_slack.txt "SS, repaired"
 puts [exec cat $reports/cts_setup_slack.txt]
+write_setup_guard $reports/cts_guard_nets.txt
 
 write_db $build/cts_setup.odb

@@ -23,8 +23,8 @@ set spef $reports/eco_$corner.spef
 extract_parasitics -ext_model_file $::env(KIT)/rcx_patterns.rules
 write_spef $spef
 
-# The nets that hold repair may not delay, from a session at SS of their own
-# on the same routes (flow/top/eco_guard.tcl). A failed run stops the stage.
+# The setup guard for hold repair, from a session at SS of its own on the
+# same routes (flow/top/eco_guard.tcl). A failed run stops the stage.
 set guard_file $reports/eco_guard_nets.txt
 set ::env(GUARD_DB)   $build/droute.odb
 set ::env(GUARD_SPEF) $spef
@@ -59,41 +59,13 @@ foreach inst [$block getInsts] {
 # over the slew limit after routing, which the repair at SS on global routes
 # cannot judge.
 unset_case_analysis [get_ports {test_mode scan_en}]
+set held [hold_dont_touch_inputs]
 repair_design -slew_margin $::env(TOP_GRT_SLEW_MARGIN) -cap_margin $::env(TOP_GRT_SLEW_MARGIN) -verbose
+release_nets $held
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 
-# The guarded nets are dont_touch for hold repair alone. The timer's names
-# are the database's without the escapes before brackets.
-set by_name [dict create]
-foreach net [$block getNets] {
-  dict set by_name [string map {\\ ""} [$net getName]] $net
-}
-set file [open $guard_file r]
-set guard_names [split [string trim [read $file]] \n]
-close $file
-set guarded {}
-set unmatched {}
-foreach name $guard_names {
-  if {$name eq ""} continue
-  if {![dict exists $by_name $name]} {
-    lappend unmatched $name
-    continue
-  }
-  set net [dict get $by_name $name]
-  if {![$net isDoNotTouch]} {
-    $net setDoNotTouch 1
-    lappend guarded $net
-  }
-}
-# A guarded net that the slew repair above replaced is named in the summary.
-puts "Nets guarded for SS setup: [llength $guarded], not found: [llength $unmatched] [lrange $unmatched 0 9]"
-if {[catch {repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN_PS) -skip_buffer_removal \
-               -max_buffer_percent $::env(TOP_CTS_HOLD_BUFFER_PCT) -verbose} message]} {
-  puts "hold repair stopped: $message"
-}
-foreach net $guarded {
-  $net setDoNotTouch 0
-}
+set unmatched [guarded_hold_repair $guard_file $::env(TOP_ECO_HOLD_MARGIN_PS) -skip_buffer_removal \
+                 -max_buffer_percent $::env(TOP_CTS_HOLD_BUFFER_PCT)]
 
 set added 0
 foreach inst [$block getInsts] {
@@ -126,8 +98,7 @@ if {[file exists $reports/eco_drc.rpt]} {
   set eco_violations [regexp -all -line {^\s*violation type} [exec cat $reports/eco_drc.rpt]]
 }
 set summary [open $reports/eco_summary.txt w]
-puts $summary [format "%-26s %10d" "nets guarded for SS setup" [llength $guarded]]
-puts $summary [format "%-26s %10d" "guarded nets not found" [llength $unmatched]]
+puts $summary [format "%-26s %10d" "guard nets not found" $unmatched]
 puts $summary [format "%-26s %10d" "hold cells added" $added]
 puts $summary [format "%-26s %10d" "router violations" $eco_violations]
 close $summary

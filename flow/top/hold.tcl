@@ -39,9 +39,18 @@ if {$mode eq "func"} {
 # Shift mode takes a margin of its own, since the repair on the routes reads
 # func mode alone (see TOP_CTS_SHIFT_HOLD_MARGIN_PS).
 set margin [expr {$mode eq "shift" ? $::env(TOP_CTS_SHIFT_HOLD_MARGIN_PS) : $::env(TOP_CTS_HOLD_MARGIN_PS)}]
+# At FF the tree stage's setup guard (written at SS by cts.tcl, see
+# guarded_hold_repair) keeps delay cells off nets with little setup room at
+# SS; at SS repair sees its own setup.
 write_slack_summary $reports/cts_hold_${mode}${tag}_before.txt "$corner $mode, before"
-if {[catch {repair_timing -hold -hold_margin $margin \
-               -max_buffer_percent $::env(TOP_CTS_HOLD_BUFFER_PCT) -verbose} message]} {
+if {$corner eq "FF"} {
+  set missing [guarded_hold_repair $reports/cts_guard_nets.txt $margin \
+                 -max_buffer_percent $::env(TOP_CTS_HOLD_BUFFER_PCT)]
+  if {$missing} {
+    error "$missing nets of the setup guard are not in the database"
+  }
+} elseif {[catch {repair_timing -hold -hold_margin $margin \
+                    -max_buffer_percent $::env(TOP_CTS_HOLD_BUFFER_PCT) -verbose} message]} {
   puts "hold repair stopped: $message"
 }
 detailed_placement

@@ -32,8 +32,10 @@ write_slack_summary $reports/route_global_slack.txt "SS, global route"
 # 0.32.
 global_route -start_incremental
 unset_case_analysis [get_ports {test_mode scan_en}]
+set held [hold_dont_touch_inputs]
 repair_design -slew_margin $::env(TOP_GRT_SLEW_MARGIN) -cap_margin $::env(TOP_GRT_SLEW_MARGIN) \
   -max_wire_length $::env(TOP_MAX_WIRE_UM) -verbose
+release_nets $held
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_design.rpt
