@@ -117,13 +117,19 @@ TOP_CTS_LEAF_REACH_UM := 10
 TOP_CTS_SINK_REACH_UM := 30
 TOP_CTS_SETUP_MARGIN_PS := 20
 TOP_CTS_HOLD_MARGIN_PS  := 10
-# Shift mode's margin. In run T24 the one shift-mode hold path that needed
-# repair at the tree stage (u_ahb_if.fab_req, launched by clk_fab through the
-# test clock mux, into u_cfg_ctl.u_sync_req.meta) was repaired to +10.0 ps at
-# FF and read -3.2 ps routed. The repair on the routes cannot take it up:
-# a session holds one mode's constraints, and OpenSTA has no command that
-# clears them.
-TOP_CTS_SHIFT_HOLD_MARGIN_PS := 25
+# Shift mode's extra hold margin on the paths from clk_fab's registers into
+# the clk_core tree, given as hold uncertainty at their capture clock pins on
+# top of the shift constraints' own. In
+# shift mode clk_fab is clk_core through the test clock mux, about 200 ps
+# ahead of the clk_core registers, so these paths take long delay chains. In
+# run T24 the worst (u_ahb_if.fab_req into u_cfg_ctl.u_sync_req.meta) was
+# repaired to +10.0 ps at FF and read -3.2 ps routed. The repair on the
+# routes cannot take it up: a session holds one mode's constraints, and
+# OpenSTA has no command that clears them. Run T25 raised the whole shift
+# repair's margin to 25 ps instead, and that put 4,752 hold cells on the
+# scan chains at FF.
+TOP_CTS_SHIFT_FAB_REGISTERS := u_ahb_if.*
+TOP_CTS_SHIFT_FAB_HOLD_PS := 15
 # Setup guard of the hold repairs at FF, in ps of setup slack at SS: one pass
 # for each figure, nets under it left alone (guarded_hold_repair in
 # flow/top/corners.tcl). The tree stage's guard is read at placement

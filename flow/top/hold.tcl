@@ -36,9 +36,42 @@ if {$mode eq "func"} {
 # ahb_if's synchronizer the worst), which func mode does not time. That
 # repair leaves the clk_link registers untimed (see below); sign-off times
 # them.
-# Shift mode takes a margin of its own, since the repair on the routes reads
-# func mode alone (see TOP_CTS_SHIFT_HOLD_MARGIN_PS).
-set margin [expr {$mode eq "shift" ? $::env(TOP_CTS_SHIFT_HOLD_MARGIN_PS) : $::env(TOP_CTS_HOLD_MARGIN_PS)}]
+# In shift mode the paths from clk_fab's registers (the test clock mux's
+# branch, TOP_CTS_SHIFT_FAB_REGISTERS) into the clk_core tree take
+# TOP_CTS_SHIFT_FAB_HOLD_PS more hold margin, as extra hold uncertainty at
+# their capture clock pins, since the repair on the routes reads func mode
+# alone (see TOP_CTS_SHIFT_FAB_HOLD_PS in flow/top.mk).
+set margin $::env(TOP_CTS_HOLD_MARGIN_PS)
+if {$mode eq "shift"} {
+  set fab_registers {}
+  foreach cell [all_registers -cells] {
+    foreach pattern $::env(TOP_CTS_SHIFT_FAB_REGISTERS) {
+      if {[string match $pattern [get_full_name $cell]]} {
+        lappend fab_registers $cell
+        break
+      }
+    }
+  }
+  if {![llength $fab_registers]} {
+    error "no register matches TOP_CTS_SHIFT_FAB_REGISTERS ($::env(TOP_CTS_SHIFT_FAB_REGISTERS))"
+  }
+  set capture_pins {}
+  foreach path [find_timing_paths -from $fab_registers -path_delay min -group_path_count 10000 -endpoint_path_count 1] {
+    set inst [get_cells -quiet -of_objects [get_property $path endpoint]]
+    if {$inst eq "" || [lsearch -exact $fab_registers $inst] >= 0} {
+      continue
+    }
+    lappend capture_pins {*}[get_pins -of_objects $inst -filter "is_clock == 1"]
+  }
+  set capture_pins [lsort -unique $capture_pins]
+  set sdc [read [set file [open constraints/vsw_top.shift.sdc r]]]
+  close $file
+  if {![regexp -line {^set_clock_uncertainty -hold\s+([0-9.]+)\s+\[get_clocks clk_core\]} $sdc -> uncertainty]} {
+    error "no clk_core hold uncertainty found in constraints/vsw_top.shift.sdc"
+  }
+  set_clock_uncertainty -hold [expr {$uncertainty + $::env(TOP_CTS_SHIFT_FAB_HOLD_PS)}] $capture_pins
+  puts "Shift mode: [llength $capture_pins] capture clock pins of [llength $fab_registers] clk_fab registers take $::env(TOP_CTS_SHIFT_FAB_HOLD_PS) ps more hold margin"
+}
 # At FF the tree stage's setup guard (written at SS by cts.tcl, see
 # guarded_hold_repair) keeps delay cells off nets with little setup room at
 # SS; at SS repair sees its own setup.
