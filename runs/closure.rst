@@ -627,3 +627,88 @@ and repair hold in shift mode too; apply the partition's far-register rule
 outliers; shorten the wire limit on the request bus; then ``make signoff``
 from a clean checkout.
 
+
+15 Runs T25 and T26
+===================
+
+Run T25 took up the four faults of run T24 that its sign-off left (section
+14), from the top's placement, each at its cause:
+
+- **Hold repair at FF blind to setup at SS.** A session holds one corner
+  (with two, OpenSTA gives a divided clock the slow corner's latency at the
+  fast one too), so the repairs at FF weighed their delay cells against
+  setup at FF. The flow now writes a setup guard in an SS session
+  (``write_setup_guard`` in ``flow/top/corners.tcl``): every net whose
+  driver's worst setup slack at SS is under 120 ps, with that slack. The
+  repairs at FF (``guarded_hold_repair``) run once with the nets under 120
+  ps held dont_touch and once with those under 50 ps, so that a delay cell
+  goes where setup at SS has room and a miss behind a tight net is repaired
+  nearer its load. The tree stage writes its guard on placement estimates;
+  the repair on the routes starts a process of its own at SS on the routed
+  database and its extraction (``flow/top/eco_guard.tcl``).
+- **Shift-mode hold after routing** (-3.2 ps at FF on ``u_ahb_if.fab_req``
+  to ``u_cfg_ctl.u_sync_req.meta``). The repair on the routes cannot read
+  shift mode, since OpenSTA has no command that clears a session's
+  constraints, so the tree stage repairs shift mode with more margin.
+- **Clock-pin slew at TT behind a trim buffer.** The partition's
+  far-register rule (``CTS_SINK_REACH_UM``) moved to ``flow/common/sinks.tcl``
+  and now also runs at the top, after the trim buffers, with a reach of 30
+  um (``TOP_CTS_SINK_REACH_UM``).
+- **Request-bus slew at SS.** The wire limit of the repairs at placement and
+  on global routes went from 100 to 60 um (``TOP_MAX_WIRE_UM``, which is now
+  an input of both stages; it was not recorded before).
+
+The partition reset register's window went 6 ps earlier (372 to 378 ps
+estimated) and the trim ceiling 2 ps lower (354), from T24's routed figures
+(rst_part_n[0] the top's latest register at 351.8 ps, then trimmed
+``u_rs_xbar`` FIFO leaves at up to 350.4 ps, with the constraints' driving
+cell left out).
+
+The first start of T25 stopped in its global route stage: at the 60 um
+limit the slew repair tried to buffer ``link_phase``, the enable of the link
+divider's dont_touch clock gate, and the resizer stopped (RSZ-3006). Nets
+into dont_touch cells are now held around ``repair_design``
+(``hold_dont_touch_inputs``; at T25's global route they were
+``link_phase``, ``u_clk_div2.clk_gated`` and ``_35725_``).
+
+T25's tree stage, from placement (figures at SS on placement estimates
+unless named):
+
+================================  ==========================  ==========================
+Figure                            without the guard           with the guard (T25)
+                                  (T25's first start)
+================================  ==========================  ==========================
+far registers moved               9 (3 beside their driver,   same
+                                  up to 66.2 um away)
+partition reset register          374.7 ps (window 372-378)   same
+setup after the repair at SS      +20.1 ps                    +20.1 ps
+hold at FF, func                  -89.4 ps, 242 endpoints     same
+setup at SS after the FF repair   -53.7 ps, 42 endpoints      +20.1 ps
+FF repair's guard                 none                        2,174 nets under 120 ps,
+                                                              403 under 50
+hold at FF after its repair       +9.9 ps                     +9.9 ps
+hold at FF, shift, after repair   (not reached)               +18.7 ps (margin 25)
+hold cells at FF, func / shift    (not reached)               1,475 / 4,752
+================================  ==========================  ==========================
+
+Without the guard the repair at FF put an HB4xp67 (108.9 ps at SS) on the
+output of ``u_lnk_rx3.rd_ptr[0]`` again, ahead of the 39-load buffer that
+also feeds the enable of clock gate ``_63037_``, whose clock pin lies near
+the top of the tree (153 ps against the register's 371 ps). With the guard
+the same repair held setup at SS at +20.1 ps.
+
+The shift-mode margin of 25 ps on every shift path put 4,752 hold cells on
+the scan chains at FF, where one path needed the margin. The next run gives
+the extra margin only to the paths from clk_fab's registers
+(``TOP_CTS_SHIFT_FAB_REGISTERS``, ``u_ahb_if``) into the clk_core tree, as
+15 ps of extra hold uncertainty at their 46 capture clock pins
+(``TOP_CTS_SHIFT_FAB_HOLD_PS``; shown, on T24's tree database, to move
+``u_cfg_ctl.u_sync_req.meta``'s hold requirement by 15.0 ps).
+
+T25's global route had no overflow. The 60 um limit added 1,297 repeaters on
+1,237 nets; setup at SS went from -51.3 ps (44 endpoints) to -75.5 ps before
+the setup repair and +10.3 ps after it, and the hold repair at SS left +10.7
+ps. The detailed router's first pass ended at 18,650 violations (T24:
+17,740). T25 was stopped there, since its tree carries the 4,752 scan hold
+cells, and run T26 started from synthesis with the shift change, as
+``make signoff`` in a clean checkout.
