@@ -158,11 +158,23 @@ ceilings are 350 ps for clk_core at top sinks, 595 ps for clk_core at
 partition sinks (450 ps in use, because of the hierarchy's skew limit), 420
 ps for clk_link and 714 ps for clk_vault. Skew is held to 80 ps per domain
 within one level and 100 ps across the hierarchy, and the same figures apply
-to every crossing between clk_core and a divided clock. In run T18, on the
-routed partition of run V13, the top's latest clk_core registers read 352.4
-ps against 350 ps and the span across the hierarchy 100.3 ps against 100 ps
-at SS, and the crossing-skew table passed (Run record: first full pass,
-partition and top level, section 14).
+to every crossing between clk_core and a divided clock. In run T26, on the
+routed partition of run V16, the top's latest clk_core registers read
+350.0 ps against 350 ps at SS, and clk_core spans 104.4 ps across the
+hierarchy against 100 ps (the top's earliest registers at 295.6 ps, u_vp0's
+latest partition registers at 400.0 ps), which is open (Run record: closure
+runs, section 15). Clock figures leave out the constraints' driving cell on
+the clk_core port.
+
+3.4 Crossing-skew table
+-----------------------
+
+The table below comes from the final routed databases of run T26 and the
+partition V16 on sign-off's extraction, as ``make own-crossing-skew`` wrote
+it (``doc/crossing_skew.rst`` is that generated file, committed unchanged).
+Every crossing passes at SS and FF.
+
+.. include:: crossing_skew.rst
 
 4 Resets
 ========

@@ -52,6 +52,9 @@ V15  df74f83  vsw_vpair  final (GDS)     +170.3    0         +10.9 FF   0       
 V16  df74f83  vsw_vpair  final (GDS)     +148.7    0         +8.0 FF    0          0       81.6 x 130.1 um
 T23  df74f83  vsw_top    route (5 pass)  +12.8 GR  0         +4.9 SS    0          59      99,222 um2 die
 T24  a6624f5  vsw_top    route (7 + 4)   -68.7     -1,681    -3.2 FF    0          0       99,222 um2 die
+T25  543607a  vsw_top    route (1 pass)  +10.3 GR  0         +10.7 SS   0          18,650  99,222 um2 die
+V16  bc9719b  vsw_vpair  final (GDS)     +148.7    0         +8.0 FF    0          0       81.6 x 130.1 um
+T26  bc9719b  vsw_top    final (GDS)     +11.3     0         +9.5 FF    0          0       99,222 um2 die
 ===  =======  =========  ==============  ========  ========  =========  =========  ======  ==========================
 
 V1 had NUM_ENTRIES = 16 (29,611 placed cells), V2 the chosen 12 (25,614).
@@ -181,3 +184,12 @@ after five router passes (59 violations, 48 on the line); its figures are
 the flow's on global routes. T24 is the top on V16 at a6624f5; its figures
 are its sign-off run's (setup at SS in func mode, hold at FF in shift mode),
 and its netlist is functionally wrong (``closure.rst``, section 14).
+T25 is the top at 543607a (``closure.rst``, section 15), stopped in its
+first detailed routing pass; its figures are the flow's on global routes.
+The V16 row at bc9719b is the partition built again from an empty build
+folder in the clean checkout of run T26 (``make vpair-views`` at 543607a,
+whose partition files bc9719b keeps): its final database, DEF, netlist and
+views came out byte-identical to V16's, and its sign-off run repeated V16's
+figures. T26 is the top from synthesis on that partition, built and signed
+off by ``make signoff`` in the same checkout at bc9719b; its figures are
+its sign-off run's (setup at SS in func mode, hold at FF, func and shift).
