@@ -712,3 +712,86 @@ ps. The detailed router's first pass ended at 18,650 violations (T24:
 17,740). T25 was stopped there, since its tree carries the 4,752 scan hold
 cells, and run T26 started from synthesis with the shift change, as
 ``make signoff`` in a clean checkout.
+
+Run T26 is T25's flow with the shift-mode change, built by ``make signoff``
+in a clean checkout: the checkout was made at 543607a into an empty build
+folder, the partition built there (``make vpair-views``, 1,661 s; its
+database, netlist and views byte-identical to V16's), then brought to
+bc9719b, which changes only the top's hold stage and its settings, and
+``make signoff`` run (partition sign-off on 3 threads beside the top's
+flow, top sign-off on 8, then the own checks). Top stage times: synthesis
+22 s, floorplan 7 s, grid 92 s, scan 22 s, place 261 s, tree 189 s, hold
+stages 155 s, global route with its repairs 1,706 s, detailed route with
+the repair 4,644 s, fill 166 s, final reports 143 s, GDS 28 s, views 163
+s; the top's sign-off 3,127 s on 8 threads beside the partition's.
+
+==================================  ==============================  ==============================
+Figure                              T24                             T26
+==================================  ==============================  ==============================
+tree hold cells: FF func/shift, SS  (not kept)                      1,475 / 64 / 515
+global route                        no overflow, +10.7 setup,       no overflow, +11.7 setup,
+                                    +10.0 hold                      +10.4 hold
+router passes                       17,740 / 2,086 / 1,181 /        18,625 / 2,435 / 1,562 /
+                                    36 / 1 / 1 / 0                  98 / 14 / 10 / 10 / 0
+repair at FF on the routes          220 hold cells                  169 hold cells, 3,206 nets
+                                                                    guarded (622 under 50 ps);
+                                                                    1,532 / 60 / 28 / 5 / 5 / 0
+setup SS / hold FF (sign-off)       -68.7 / -3.2 ps (shift)         +11.3 / +9.5 ps, both modes
+                                                                    at every corner
+slew at SS                          7 pins over 0.32 ns             none (worst 0.2847 ns)
+clock-pin slew at TT                69.3 ps on 12 pins              50.1 ps, none over 60
+IR drop VDD / VSS                   not run                         1.67% / 1.93%
+power (workload, TT)                not run                         133.7 mW
+equiv, rtl, gate-level runs         fail                            pass (24 of 24 runs)
+sign-off DRC, LVS, routing          pass                            pass
+==================================  ==============================  ==============================
+
+Every sign-off check of the top passes but the two that stand as the
+command's own faults (the link budgets' ``sdc`` items and the ``levels``
+item that follows the partition's vault-budget row). The whole run ended
+SIGNOFF FAIL all the same, since eight pending rows written for T24's
+misses found nothing failing under them (``nothing fails under the pending
+row ...: remove the row``). The rows were removed (131e6a0) and the top's
+whole sign-off was run again on T26's databases with the new list
+(``signoff run signoff/vsw_top.toml -j 11 --out build/signoff_rerun/vsw_top``).
+
+The own checks ran after both sign-offs (``make signoff-own``, on sign-off's
+extraction of both levels):
+
+====================================  ===========  ===========  ======
+Check (SS unless named)               T24          T26          Limit
+====================================  ===========  ===========  ======
+clk_core across the hierarchy         97.8 ps      104.4 ps     100
+top's earliest / latest clk_core      306.8 /      295.6 /      - /
+register                              351.8 ps     350.0 ps     350
+partition sinks, latest (u_vp0)       404.6 ps     400.0 ps     595
+top clk_core to clk_link              -37.1 ps     -35.1 ps     80
+top clk_link to clk_core              62.2 ps      48.3 ps      80
+top clk_core to partition clk_core    52.2 ps      65.6 ps      100
+top clk_core to partition clk_vault   53.9 ps      62.1 ps      100
+flat timing, func SS / shift FF       -68.7 /      +11.3 /      0
+                                      -3.2 ps      +4.3 ps
+SLVT share, top / partition           pass         11.8 /       35%
+                                                   13.7%
+====================================  ===========  ===========  ======
+
+Utilization, the vault and link budgets, the scan shift simulation (the
+partition's 4 chains and the top's 20), the four-state run (800 edges, no
+unknown), the floorplan check (28 rules) and the divider alignment pass;
+the divider alignment on the final netlists now also passes its traffic
+(380 flits in, 108 vault commands, 53 flits out, 3,985 divider levels with
+no mismatch). FF passes the hierarchy's skew; at SS it fails.
+
+The hierarchy's miss comes from the top's earliest registers. At 295.6 ps
+(the constraints' driving cell left out) they are u_rs_xbar.rs_crd[3] and
+u_rs_xbar.g_link[0].space[3], the two registers that the new far-register
+rule moved beside ``clkbuf_trim_694`` (from 40.8 and 66.2 um), and the
+``u_rs_xbar.g_fifo[2]`` pointers on the same leaf, which read 306.8 ps in
+T24. The rule runs after the trim rounds, so the trim ceiling judged the
+leaf with its long wire, and the shorter leaf then came out about 11 ps
+earlier. Open: the far-register rule is to run before the trim rounds, so
+that they judge the leaves that are built; not yet run.
+
+``make signoff`` took 12,238 s from the partition's views (the partition's
+own build, 1,661 s, ran before it in the same checkout), so the whole
+rebuild and sign-off of both levels took about 3 h 52 min on this machine.

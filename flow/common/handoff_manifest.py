@@ -42,9 +42,13 @@ for item in options.run:
 # Layout and views by level. The hand-off session writes the rest.
 generators = {
     "vsw_vpair": {"gds": "flow/common/stream.py", "view": "flow/vpair/views.tcl"},
-    "vsw_top":   {"gds": "flow/top/stream.py", "view": "flow/top/views.tcl"},
+    "vsw_top":   {"gds": "flow/common/stream.py", "view": "flow/top/views.tcl"},
 }
 session = "flow/common/handoff.tcl"
+# A generator named here that the checkout does not hold stops the manifest.
+for script in [session] + [g for level in generators.values() for g in level.values()]:
+    if not os.path.isfile(script):
+        sys.exit(f"handoff: generator {script} is not in the checkout")
 
 rows = []
 for path in options.files:
