@@ -753,7 +753,16 @@ SIGNOFF FAIL all the same, since eight pending rows written for T24's
 misses found nothing failing under them (``nothing fails under the pending
 row ...: remove the row``). The rows were removed (131e6a0) and the top's
 whole sign-off was run again on T26's databases with the new list
-(``signoff run signoff/vsw_top.toml -j 11 --out build/signoff_rerun/vsw_top``).
+(``signoff run signoff/vsw_top.toml -j 11 --out build/signoff_rerun/vsw_top``
+at 131e6a0, beside the own checks):
+
+.. code-block:: text
+
+   SIGNOFF OPEN vsw_top (not signed off): 27 passed; open: sdc, levels; not
+   applicable: lock, frozen, antenna, rebuilt, faults
+
+Both levels therefore end on their ``tool:`` rows alone, whose stand-ins
+(``make own-vault-budgets`` and ``make own-link-budgets``) pass.
 
 The own checks ran after both sign-offs (``make signoff-own``, on sign-off's
 extraction of both levels):

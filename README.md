@@ -10,19 +10,17 @@ vaults) hardened once and placed four times (`u_vp0` to `u_vp3`) under the
 top level (`vsw_top`), in ASAP7 at 800 MHz (clk_core), with clk_link at
 clk_core/2, clk_vault at clk_core/4 and a 250 MHz AHB-Lite register port.
 
-![vsw_top after placement](doc/images/vsw_top_placed.png)
+![vsw_top routed, run T26](doc/images/vsw_top_routed.png)
 
-The picture shows `vsw_top` after placement (`make top-place`, picture written
-by `flow/common/image.tcl`, run T10 of `runs/runs.rst`, commit fe2611d with the
-placement stage of 2c79eeb): the L outline with the notch at the north-east,
-the four partitions along the south edge and the top logic with the eight
-egress register files by the west edge. The routed partition of run V13
-(9602efb), M2 to M6, is in `doc/images/vsw_vpair_routed.png`
-(`make vpair-image`, written by `flow/common/layout_image.tcl`), its
-placement density map of run V7 (065bd78) in `doc/images/vsw_vpair_placed.png`,
-and the top of run T21 (cead644), routed with 176 router violations left,
-M2 to M7 with the power straps, in `doc/images/vsw_top_routed.png`
-(`make top-image`).
+The picture shows `vsw_top` of run T26 (`runs/runs.rst`, commit bc9719b),
+routed, M2 to M7 with the power straps (`make top-image`, written by
+`flow/common/layout_image.tcl`): the L outline with the notch at the
+north-east, the four partitions along the south edge and the top logic with
+the eight egress register files by the west edge. The routed partition of
+run V16 is in `doc/images/vsw_vpair_routed.png` (`make vpair-image`), the
+top after placement of run T10 (fe2611d) in `doc/images/vsw_top_placed.png`
+and the partition's placement density map of run V7 (065bd78) in
+`doc/images/vsw_vpair_placed.png`.
 
 ## Targets and results
 
@@ -42,80 +40,79 @@ the register files rest on their typical-only model and are estimates.
 | Link flit rate, each way                 | 100%                  | 100%, also with both directions loaded | testbench test=workload (c58178f)    |
 | Row-hit read per vault                   | 4 clk_vault cycles    | 4.00                                   | testbench test=workload (c58178f)    |
 | Partition size                           | about 22,000 cells    | 25,129 cells synthesized, 28,375 in the final database with tree, hold and repair cells (taps and fill not counted; NUM_ENTRIES 12) | run V16 (df74f83) |
-| Top's own size                           | about 18,000 cells    | 44,042 placed, and 11,154 hold buffers after its tree | runs T10 (fe2611d)                  |
+| Top's own size                           | about 18,000 cells    | 39,712 synthesized; 65,579 cells in the final database, tree, hold and repair cells included (`make own-utilization`) | run T26 (bc9719b) |
 | Partition die / core                     | 54% utilization       | 82.674 x 131.220 um / 81.594 x 130.140 um, 56.1% routed | run V13 (9602efb)       |
 | Top die                                  | L outline, W = 1.4 H  | 372.708 x 266.220 um, notch 130.464 x 106.650 um, 23.3% after the tree | run T13 (49d83b6) |
 | Setup WNS at placement, partition / top  | within 5% (-62 ps)    | +176.5 ps / +79.5 ps                   | runs V7 and T10                      |
-| Setup / hold, partition, routed          | 0 / 0                 | +148.7 ps SS / +8.0 ps FF, no removal miss (sign-off) | run V16 (df74f83)                |
-| clk_core insertion, top / partition sinks| 350 / 595 (450) ps    | 351.8 / 404.6 ps at SS (`make own-clock-skew`; T21: 350.9 / 429.9) | run T24 (a6624f5) on V16 |
+| Setup / hold, partition, routed          | 0 / 0                 | +148.7 ps SS / +8.0 ps FF, no removal miss (sign-off) | run V16 (df74f83; rebuilt byte-identical at bc9719b) |
+| clk_core insertion, top / partition sinks| 350 / 595 (450) ps    | 350.0 / 400.0 ps at SS (`make own-clock-skew`, driving cell left out; T24: 351.8 / 404.6) | run T26 (bc9719b) on V16 |
 | clk_core / clk_vault in the partition    | (from its pin)        | 196 to 236 / 255 to 286 ps SS (own-clock-skew, driving cell left out) | run V13 (9602efb) |
 | clk_link / clk_vault insertion           | 420 / 714 ps          | 320.0 / 480.4 ps at SS (`make own-clock-skew`) | run T21 routed on V13 |
 | Skew per domain, partition / top         | 80 ps                 | 40.3 and 31.0 / clk_core 44.6, clk_link 69.7 ps at SS, FF within (own-clock-skew) | runs V13 and T21 (routed) |
-| Skew across the hierarchy                | 100 ps                | 97.8 ps at SS (u_vp0's pin at 152.1 ps, driving cell left out), FF passes (T22: 107.7) | `make own-clock-skew`: run T24 (a6624f5) on V16 |
-| Crossing skew, partition / top / across  | 80 / 80 / 100 ps      | 52.5 core to vault, -60.7 vault to core / -37.1 core to link, 62.2 link to core / 53.9 core to partition clk_vault (launched only by rst_part_n[0], clocked from a gated leaf in this run), 52.2 core to partition clk_core, at SS; all pass at SS and FF (`make own-crossing-skew`) | runs V16 and T24 (a6624f5) |
-| Clock-pin slew at TT, partition / top    | 60 ps                 | passes (flow: 32.1 ps; V15 failed at 63.1 ps on the reset synchronizer) / 69.3 ps on 12 pins behind a tree trim buffer (sign-off clocks) | runs V16 (df74f83) and T24 (a6624f5) |
-| SLVT share, top / partition              | at most 35%           | 12.8% / 11.4%                          | `make own-slvt`: runs T21 (routed) and V13 |
-| Static IR drop, partition / top          | 0.5% / 2.5%           | 0.374% (VSS) / 1.93% (VSS), 1.74% (VDD), 2.30% together (T18: 3.00% and 2.57%) | runs V13 (9602efb) and T21 (cead644, `signoff run --only ir`) |
-| Power, partition, workload activity      |                       | 21.2 mW (register files estimated)     | run V16 (df74f83)                    |
-| Coverage, lines / branches               | 90% / 90%             | 100% / 100% (partition, 495 lines, 222 branches) | run V13 (9602efb)         |
+| Skew across the hierarchy                | 100 ps                | **104.4 ps at SS, fails** (top registers from 295.6 ps, u_vp0's sinks to 400.0 ps); FF passes (T24: 97.8) | `make own-clock-skew`: run T26 (bc9719b) on V16 |
+| Crossing skew, partition / top / across  | 80 / 80 / 100 ps      | 52.5 core to vault, -60.7 vault to core / -35.1 core to link, 48.3 link to core / 65.6 core to partition clk_core, -42.8 back, 62.1 core to partition clk_vault, at SS; all pass at SS and FF (`make own-crossing-skew`) | runs V16 and T26 (bc9719b) |
+| Clock-pin slew at TT, partition / top    | 60 ps                 | 32.1 ps / 50.1 ps (sign-off clocks; T24: 69.3 ps on 12 pins) | runs V16 and T26 (bc9719b) |
+| SLVT share, top / partition              | at most 35%           | 11.8% / 13.7%                          | `make own-slvt`: runs T26 and V16 |
+| Static IR drop, partition / top          | 0.5% / 2.5%           | 0.357% VDD, 0.374% VSS / 1.67% VDD, 1.93% VSS (register files estimated) | runs V16 and T26 (bc9719b, sign-off) |
+| Power, partition / top, workload activity |                      | 21.2 mW / 133.7 mW at TT (register files estimated) | runs V16 and T26 (bc9719b) |
+| Coverage, lines / branches               | 90% / 90%             | partition 100% / 100% (504 lines, 226 branches); top 99.5% / 99.5% (863 of 867 lines, 382 of 384 branches) | runs V16 and T26 (sign-off coverage) |
 | Routing, DRC, LVS, partition             | no violation          | 0 router violations, DRC clean on the 36 windows checked, LVS clean | run V16 (df74f83) |
-| Routing, top                             | no violation          | 0 router violations after seven passes, the repair at FF and three more; sign-off DRC (206 windows) and LVS pass (T22: 82 violations, 2 shorts) | run T24 (a6624f5) |
-| Setup / hold, top, routed                | 0 / 0                 | -68.7 ps SS (73 endpoints behind one hold cell of the repair at FF) / -3.2 ps shift FF, func passes (sign-off) | run T24 (a6624f5) |
-| Sign-off                                 | SIGNOFF PASS          | partition SIGNOFF OPEN (every check passes but the sdc tool row); top SIGNOFF FAIL: equiv, rtl and gate-level runs fail on a partition reset register that the tree script hung behind a clock gate (fixed in the script, not yet routed), power and IR not run (the workload fails on the final netlist), setup at SS and clock-pin slew at TT fail, 7 slews at SS; routing, DRC, LVS, IR, crossings, macros and mutants pass (`signoff/pending`, `runs/closure.rst` section 14) | runs V16 (df74f83) and T24 (a6624f5) |
+| Routing, top                             | no violation          | 0 router violations after seven passes, the repair at FF (169 hold cells) and five more; sign-off routing, DRC and LVS pass | run T26 (bc9719b) |
+| Setup / hold, top, routed                | 0 / 0                 | +11.3 ps SS / +9.5 ps FF, both modes at every corner (sign-off; T24: -68.7 / -3.2) | run T26 (bc9719b) |
+| Sign-off                                 | SIGNOFF PASS          | partition SIGNOFF OPEN on its sdc tool row alone; top SIGNOFF OPEN on its sdc tool row and the levels row that follows the partition's, 27 checks passed (the whole run at bc9719b read FAIL on eight pending rows written for T24's misses, which found nothing failing; whole top sign-off run again with the rows removed, see State) | runs V16 and T26 (bc9719b) |
 
 ## State
 
-RTL freeze is declared at 2fa2b88 (`runs/first-pass.rst`, section 12, with
-the dies, cores and utilization): later RTL changes need a reason from a
-report, a review or a failing test.
+Figures in this section come from run T26 and the partition V16 as rebuilt
+with it (commit bc9719b, `runs/closure.rst` section 15), unless a run is
+named. RTL freeze is declared at 2fa2b88 (`runs/first-pass.rst`, section
+12); the two RTL changes since (the AHB reset and the vault reset
+assertion) are recorded with their reasons in `runs/closure.rst`, sections 1
+and 13.
 
-Closed: the specification, interface and review documents; the Murphi models
-of the vault queue and their three counterexamples as tests; the Python
-reference model; the RTL of both levels; the self-checking testbench (twelve
-runs pass, coverage 100% of lines and branches in the partition, mutants
-pass the bars at both levels, the survivors explained in
-`runs/first-pass.rst`); constraints for both modes at both levels; the
-floorplan and scan check; `signoff --early` at both levels; the divider
-alignment simulation, the four-state run and the scan shift simulation
-through the partition's 4 chains and the top's 20; the vault-pin multicycle's proof by flat timing on
-the real clk_vault (+1,383 ps). The partition (run V13) is routed with no
-router violation, streamed to GDS, and its views are written one corner a
-session; its whole sign-off run ends SIGNOFF OPEN, every check passing but
-the vault budgets, which stand as a fault of the command (`tool:`):
-gate-level runs from all four starts, setup +125.5 ps at SS, hold +5.4 ps
-at FF, clock-pin slew (58.7 ps against 60), electrical limits, routing,
-DRC, LVS, grid, IR drop, equivalence, crossings, coverage and mutants; its
-core-to-vault crossing skew is 70.8 ps on its own extraction.
+T26 was built by `make signoff` in a clean checkout: the partition first
+(`make vpair-views` at 543607a, whose partition files bc9719b keeps; it came
+out byte-identical to V16), then `make signoff` at bc9719b, which rebuilt
+the top from synthesis, signed off both levels and ran the own checks.
 
-Open, and listed in `signoff/pending` and `runs/closure.rst`: the top is
-not signed off. Run T21 (cead644) is the top from synthesis with the AHB
-reset change after freeze (the raw ahb_hresetn no longer steers ahb_if's
-state; its sweep test passes and fails on the previous RTL), the M8/M9 mesh
-at 10 um for the IR drop at the register files, scan_en distributed by
-region, leaf clock drivers moved to their registers, the test clock mux's
-delay chain removed, chains stitched by clock gate (the tree stage's hold
-cells fell from 9,362 to 2,089; the partition's, on V14's tree, from 2,831
-to 334), hold repaired at SS on global routes and at FF on the routed
-database in the router's session. Its detailed routing left 95 violations
-after five passes (T18: 448), none at the link-pin edge, most in the south
-port strip; the repair at FF took routed hold from -51.0 ps on 133
-endpoints to +10.0 ps with 103 cells before the router took up the changed
-nets. On T21, `signoff run --only` passes slack (setup and hold at every
-corner in both modes), clocks, IR (1.74% VDD, 1.93% VSS), crossings and the
-structural checks, and the own flat timing, scan shift and four-state runs
-pass; slew at SS (146 pins on the request bus into u_vp2 and u_vp3), LVS
-(8 shorts) and routing in the south port strip stay open, and the own clock
-checks fail on u_vp0's later clock pin (123.5 ps across the hierarchy, 120.2
-ps into the partitions' clk_vault) and an early clk_link (93.4 ps link to
-core); DRC was not run to its end (`runs/closure.rst`, section 8). The
-partition stays V13 until V14 (chains by clock gate) is routed, together
-with the next top run. The design is not signed off.
+Closed:
 
-Latest: partition V16 and top T24 (`runs/closure.rst`, sections 13 and 14). The partition's reset assertion a_vault_reset_held no longer counts a random power-up low of rst_core_n as a reset (an RTL change after freeze, from T22's gate-level failure; the partition's netlist changed with it, so V14 became V15 and V16). V15 failed sign-off clocks at TT on its clk_vault reset synchronizer, placed 74 um from its leaf driver; the partition's tree stage now moves such a register beside a near leaf, and V16 ends SIGNOFF OPEN on its sdc tool row alone (+148.7 ps setup at SS, +8.0 ps hold at FF). The top T24 (a6624f5) routes with no violation, its vault pins moved off the straps' tracks at the grid stage and its north-edge pins short of the notch; sign-off's DRC and LVS pass, and the partitions' clock pins arrive at 123 to 166 ps at SS (T22: 129 to 187) with the line's repeaters gone and its nets at twice the spacing. T24 is not signed off: the tree script had moved the delay buffer of the partition reset register rst_part_n[0] (merged by synthesis with the top's rst_core_n) onto a leaf behind a clock gate, so equiv, rtl and every gate-level run fail; the script now keeps such moves within the clk_core port's ungated tree and stops otherwise, and the top's tree stage has been run again with it, but not routed. Setup at SS misses by 68.7 ps on 73 endpoints behind one hold cell that the repair at FF placed on a shared net, hold in shift mode at FF by 3.2 ps on one endpoint, clock-pin slew at TT reads 69.3 ps on 12 pins behind a tree trim buffer, and 7 request-bus pins exceed the slew limit at SS. Own checks on T24: clk_core spans 97.8 ps across the hierarchy at SS and every crossing passes at SS and FF; the top's latest clk_core register reads 351.8 ps against 350, and flat timing fails with the slack misses above. The design is not signed off. The paragraphs above describe run T21 where they name it.
+- The specification, interface and review documents, the Murphi models and
+  the Python reference model, the RTL of both levels and the self-checking
+  testbench (coverage and mutants pass at both levels; the survivors and
+  their tests are in `runs/bench-survivors.rst`).
+- Partition V16: SIGNOFF OPEN on its `sdc` tool row alone, every other
+  check passing (setup +148.7 ps at SS, hold +8.0 ps at FF, clock-pin slew
+  32.1 ps, IR 0.374%, routing, DRC, LVS, equivalence, gate-level runs).
+- Top T26: every sign-off check passes but the `sdc` tool row and the
+  `levels` row that follows the partition's: setup +11.3 ps at SS and hold
+  +9.5 ps at FF in both modes at every corner, no slew or capacitance
+  miss, clock-pin slew 50.1 ps at TT, IR 1.67% VDD and 1.93% VSS, 133.7 mW,
+  routing, DRC and LVS clean, equivalence and rtl proved, 24 gate-level
+  runs pass on the synthesised and final netlists.
+- Own checks on T26: each level's clock insertion and skew at SS and FF,
+  every crossing's skew at SS and FF (table in `doc/integration.rst`), SLVT
+  share, utilization, flat timing, vault and link budgets, scan shift, the
+  four-state run, the floorplan check and the divider alignment on the RTL
+  and the final netlists (figures in `runs/closure.rst`, section 15).
 
-The build folder was lost with the machine that held it; both levels were
-built again from the committed files, and the partition's whole sign-off
-run repeated V13's figures to the last digit.
+Open, and listed in `signoff/pending`:
+
+- **clk_core skew across the hierarchy, 104.4 ps at SS against 100**
+  (`make own-clock-skew`; FF passes). The top's earliest clk_core
+  registers (295.6 ps, driving cell left out) are u_rs_xbar.rs_crd[3] and
+  u_rs_xbar.g_link[0].space[3], which the tree stage's far-register rule
+  moved beside their trim buffer after the trim rounds had judged that
+  leaf, and the leaf's other registers, which its shorter wire made about
+  11 ps earlier than in T24. The rule is to run before the trim rounds; not
+  yet run.
+- The whole sign-off run at bc9719b ended SIGNOFF FAIL on eight pending rows
+  written for T24's misses that found nothing failing under them; they were
+  removed and the top's whole sign-off was run again on T26's databases
+  at 131e6a0: SIGNOFF OPEN, 27 checks passed, open on `sdc` and `levels`
+  alone (`runs/closure.rst`, section 15).
+- The two `sdc` rows and the top's `levels` row stand as the command's
+  faults (below). Release 1.0 is not made: the design is not signed off.
 
 ## Tools
 
@@ -134,8 +131,8 @@ clk_core pin. `make own-vault-budgets` and `make own-link-budgets` stand in
 for them: each evaluates its level's constraints and holds every vault or
 link port of the RTL to the specification's budgets on a virtual clock
 without latency (seen to fail on copies with a 2.4 ns maximum vault input
-delay and a 1.0 ns maximum link output delay). The partition's row was
-tried again with signoff 1.6d on run V13 and reads the same figures.
+delay and a 1.0 ns maximum link output delay). Both rows were tried again
+with signoff 1.6d on runs V16 and T26 and read the same figures.
 
 ## Use
 
@@ -164,7 +161,7 @@ Other targets:
 | `make handoff`             | hand-off views of both levels under `build/handoff`, with a manifest |
 | `make ci-floorplan-check`  | placed partition held to the floorplan and scan targets       |
 
-CI (`make ci`, three targets at a time) took 16 minutes from an empty build
+CI (`make ci`, three targets at a time) took 12 minutes from an empty build
 folder on this machine.
 
 `build/` is made by the flow; each stage reruns when the content of its
