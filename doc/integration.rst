@@ -303,9 +303,12 @@ sign-off configuration by ``signoff/vsw_top_bumps.tcl``.
 The whole sign-off run of run V13 passed the partition's 0.5% (Run record:
 first full pass, partition and top level, section 10), and run V10 read
 0.374% (section 9). Run T18 read 2.57% on VDD and 3.00% on VSS against the
-top's 2.5%, worst at the egress register files (section 14). On the
-workload's activity, run V13 gives 21.5 mW for the partition and run T18
-135.24 mW for the top.
+top's 2.5%, worst at the egress register files (section 14); with the M8/M9
+mesh at 10 um, run T26's sign-off reads 1.67% on VDD and 1.93% on VSS, and
+run V16's 0.357% and 0.374% (Run record: closure runs, section 15). On the
+workload's activity at TT, run V16 gives 21.2 mW for the partition and run
+T26 133.7 mW for the top; both rest on the register file's typical-only
+model and are estimates.
 
 7 Scan
 ======
@@ -374,6 +377,8 @@ empty cell.
 The top's abstract is its bounding box, obstructed on every layer with the
 notch included, and it gives VDD and VSS only as pins at the die edge on M1,
 M2, M6 and M8. The L outline and the M9 mesh on which the bumps land are in
-the GDS. The hand-off of runs V13 and T18 was gathered from their build
-folders. T18 is routed with router violations left and is not signed off
-(Run record: first full pass, partition and top level, section 14).
+the GDS. The hand-off of runs V16 and T26 was built by ``make handoff`` in
+the clean checkout that built and signed off T26 (commit bc9719b, the
+manifest regenerated at e2abe37). Both levels end sign-off on their
+``tool:`` rows alone; clk_core skew across the hierarchy (104.4 ps at SS
+against 100) is open (Run record: closure runs, section 15).
