@@ -169,11 +169,14 @@ TOP_CTS_TRIM_ROUNDS     := 5
 # registers in run T18, 352.4 ps routed against the 350 ceiling, with the
 # crossing into the partitions' clk_vault at 86.2 of its 100 ps. In run T24
 # rst_part_n[0] read 351.8 ps routed, the top's latest register, with that
-# crossing at 53.9 ps; the window is 6 ps earlier than T24's and aims at
-# about 340 to 346 routed.
+# crossing at 53.9 ps; run T26's window of 372 to 378 ps gave 350.0 ps
+# routed. With the far-register rule ahead of the trim rounds, the top's
+# leaves start at TOP_CTS_TRIM_MIN_PS, and the window of 356 to 372 ps,
+# which a leaf near the register reaches without a delay buffer, aims at
+# about 331 to 347 routed, the crossing then at about 65 to 80 ps.
 TOP_CTS_LATE_REGISTERS  := rst_part_n*
-TOP_CTS_LATE_MIN_PS     := 372
-TOP_CTS_LATE_MAX_PS     := 378
+TOP_CTS_LATE_MIN_PS     := 356
+TOP_CTS_LATE_MAX_PS     := 372
 TOP_CTS_LATE_REACH_UM   := 40
 
 # Hold repair is cut off at this many buffers, in percent of the cells, to

@@ -387,6 +387,29 @@ puts $hung "Macro clock buffers driven one level higher: $raised"
 close $hung
 
 # ----------------------------------------------------------------------------
+# Far registers onto a nearer leaf
+# ----------------------------------------------------------------------------
+# A leaf's far registers see the slew of its long wire: in run T24 a trim
+# buffer, which stands at its leaf's driver and takes the leaf's registers
+# wherever they lie, drove u_lnk_tx0.rd_ptr_seen[5] 57 um away, and 12 clock
+# pins saw up to 69.3 ps of slew at TT against 60. The partition's rule
+# (flow/common/sinks.tcl) hangs each register further than
+# TOP_CTS_SINK_REACH_UM from its leaf's driver on a nearer leaf of the same
+# root and depth, or moves it beside its driver. It runs on the built leaves
+# before the trim rounds, so that the trim buffers take only near registers
+# and the rounds judge each register where it stays: run T26 ran it after
+# them, and the two registers that it moved beside their trim buffer
+# (u_rs_xbar.rs_crd[3] and u_rs_xbar.g_link[0].space[3], beside
+# clkbuf_trim_694) became the top's earliest at 295.6 ps, with that leaf's
+# other registers about 11 ps earlier than in run T24, which took clk_core
+# across the hierarchy to 104.4 ps at SS.
+set hung [open $reports/cts_macro_clocks.txt a]
+puts $hung "Registers moved to a nearer leaf: [move_far_registers $::env(TOP_CTS_SINK_REACH_UM) $reports/cts_sink_moves.txt]"
+close $hung
+detailed_placement
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
 # Early clk_core leaves delayed
 # ----------------------------------------------------------------------------
 # The tree builder spread the top's clk_core registers over 274 to 341 ps
@@ -451,21 +474,6 @@ puts $hung "Early clk_core leaf nets delayed: $trimmed"
 close $hung
 
 # ----------------------------------------------------------------------------
-# Far registers onto a nearer leaf
-# ----------------------------------------------------------------------------
-# A trim buffer stands at its leaf's driver and takes the leaf's registers
-# wherever they lie: in run T24, clkbuf_trim_723 (a BUFx4) drove 20
-# registers, u_lnk_tx0.rd_ptr_seen[5] among them 57 um away, and 12 clock
-# pins saw up to 69.3 ps of slew at TT against 60. The partition's rule
-# (flow/common/sinks.tcl) runs on the finished leaves, trim buffers included,
-# before the partition reset registers get their delay buffers.
-set hung [open $reports/cts_macro_clocks.txt a]
-puts $hung "Registers moved to a nearer leaf: [move_far_registers $::env(TOP_CTS_SINK_REACH_UM) $reports/cts_sink_moves.txt]"
-close $hung
-detailed_placement
-estimate_parasitics -placement
-
-# ----------------------------------------------------------------------------
 # Partition reset registers delayed
 # ----------------------------------------------------------------------------
 # The registers that drive the partitions' rst_core_n launch the only top
@@ -516,6 +524,69 @@ proc leaf_latest {core} {
     }
   }
   return $latest
+}
+
+# Since the trim rounds put the top's clk_core leaves at TOP_CTS_TRIM_MIN_PS
+# or later, a leaf near the register often arrives within the window by
+# itself, while a delay buffer on any leaf overshoots it: in the first tree
+# with the far-register rule ahead of the trim rounds, rst_part_n[0] read
+# 386.0 ps behind a delay buffer on the best leaf within reach, and 363.6 ps
+# hung directly on a leaf 2 um away. So a register outside the window is
+# first hung on the nearest leaves of its own root within
+# TOP_CTS_LATE_REACH_UM whose latest register lies in the window, up to
+# three of them tried and measured, and only a register still earlier than
+# the window gets a delay buffer.
+set late_direct 0
+set core [dict get [clock_latencies] clk_core]
+foreach entry [late_registers] {
+  lassign $entry pin iterm
+  if {![dict exists $core $pin]} {
+    continue
+  }
+  set latency [dict get $core $pin]
+  if {$latency >= $::env(TOP_CTS_LATE_MIN_PS) && $latency <= $::env(TOP_CTS_LATE_MAX_PS)} {
+    continue
+  }
+  set home   [$iterm getNet]
+  set root   [clock_root $home]
+  set reach  [expr {$::env(TOP_CTS_LATE_REACH_UM) * $dbu}]
+  lassign [[$iterm getInst] getLocation] x y
+  set near {}
+  dict for {name arrival} [leaf_latest $core] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || $net eq $home || [$net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    if {$arrival < $::env(TOP_CTS_LATE_MIN_PS) || $arrival > $::env(TOP_CTS_LATE_MAX_PS)} {
+      continue
+    }
+    if {[string match clkbuf_late_* [[[$net getFirstOutput] getInst] getName]] || [clock_root $net] ne $root} {
+      continue
+    }
+    lassign [[[$net getFirstOutput] getInst] getLocation] u v
+    set distance [expr {abs($u - $x) + abs($v - $y)}]
+    if {$distance <= $reach} {
+      lappend near [list $net $distance]
+    }
+  }
+  set placed 0
+  foreach candidate [lrange [lsort -integer -index 1 $near] 0 2] {
+    $iterm disconnect
+    $iterm connect [lindex $candidate 0]
+    estimate_parasitics -placement
+    set latency [dict get [clock_latencies] clk_core $pin]
+    puts [format "Partition reset register %s on %s: %.1f ps" $pin [[lindex $candidate 0] getName] $latency]
+    if {$latency >= $::env(TOP_CTS_LATE_MIN_PS) && $latency <= $::env(TOP_CTS_LATE_MAX_PS)} {
+      set placed 1
+      incr late_direct
+      break
+    }
+  }
+  if {!$placed} {
+    $iterm disconnect
+    $iterm connect $home
+    estimate_parasitics -placement
+  }
 }
 
 set late_buffers 0
@@ -604,6 +675,7 @@ foreach entry [late_registers] {
     error "$pin is clocked from [clock_root [$iterm getNet]], not from the clk_core port without a gate"
   }
 }
+puts $hung "Partition reset registers hung on another leaf without a buffer: $late_direct"
 puts $hung "Partition reset register buffers moved to another leaf: $late_moved"
 puts $hung "Delay buffers of the partition reset registers: $late_buffers"
 close $hung
