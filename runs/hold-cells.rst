@@ -1,6 +1,6 @@
-=============================================
-Run record: hold repair cells (T18, V13, T21)
-=============================================
+=======================================================
+Run record: hold repair cells (T18, V13, T21, T26, V16)
+=======================================================
 
 1 Hold cells by class
 =====================
@@ -166,7 +166,73 @@ times those inputs against the partition's views with its tree, and the ECO
 against the routed partition's views. Whether the views or the routes made
 those misses was not looked into.
 
-5 Not checked
+5 Runs T26 and V16
+==================
+
+Run T26 (bc9719b) is the top from synthesis on the partition of run V16,
+built by ``make signoff`` in a clean checkout (``closure.rst``, section 15).
+Its figures come from ``make own-hold-cells`` in that checkout, on the final
+databases of both levels and sign-off's extractions (FF and SS). Since T21
+the top's repairs on the tree hold every net whose driver has under 120 ps,
+then under 50 ps, of setup slack at SS (the setup guard), and shift mode
+gets its extra 15 ps only at the capture pins of the clk_fab-to-clk_core
+paths. The partition of V16 has the scan stitching by clock gate, the
+far-register rule and the hold repair on the routes.
+
+=====================  ==============  =========  =========  =========  ==============
+Class                  Cause           T18 cells  T21 cells  T26 cells  T26 delay (ns)
+=====================  ==============  =========  =========  =========  ==============
+scan chains            implementation  8,402      1,345      1,315      57.64
+scan ports             budget          40         54         41         1.94
+link inputs            budget          516        512        528        22.03
+top to partition       implementation  135        308        244        11.09
+clk_core and clk_fab   implementation  137        2          15         0.78
+vault and other ports  budget          3          3          2          0.10
+register files         implementation  103        142        77         3.41
+other                  implementation  26         45         16         0.72
+total                                  9,362      2,411      2,238      97.71
+=====================  ==============  =========  =========  =========  ==============
+
+At SS T26's cells add 208.54 ns. The script's report gave these lines for
+T26's repairs::
+
+    func FF   cts_setup.odb, placement estimate                  1475 cells, 8 above margin
+    func SS   cts_hold_ff.odb, placement estimate                 515 cells, 0 above margin
+    shift FF  cts_hold_ss.odb, placement estimate                  64 cells, 60 above margin
+    shift SS  no cells, not timed                                   0 cells, 0 above margin
+    route SS  cts.odb, placement estimate, not global routes       15 cells, 15 above margin
+    ECO FF    droute.odb, extracted in session                    169 cells, 1 above margin
+
+The 60 shift cells above margin are those that the extra 15 ps at the
+clk_fab-to-clk_core capture pins asked for: the script judges them against
+the stage's margin without that uncertainty.
+
+The partition's cells, V13 against V16, with V16's delay at FF:
+
+==============  ==============  =========  =========  ==============
+Class           Cause           V13 cells  V16 cells  V16 delay (ns)
+==============  ==============  =========  =========  ==============
+scan chains     implementation  3,710      760        33.49
+scan ports      budget          1          0          0.00
+register files  implementation  69         120        5.67
+other           implementation  67         227        9.72
+total                           3,847      1,107      48.88
+==============  ==============  =========  =========  ==============
+
+At SS V16's cells add 104.21 ns. V16's repairs gave these lines::
+
+    tree FF   cts_setup.odb, placement estimate                   314 cells, 0 above margin
+    route FF  cts.odb, placement estimate, not global routes      793 cells, 78 above margin
+    route SS  no cells, not timed                                   0 cells, 0 above margin
+
+The implementation classes fell from 8,803 cells (T18) to 1,667 (T26) at
+the top, and from 3,846 (V13) to 1,107 (V16) in the partition; the budget
+classes (571 cells at the top in T26) stay as the specification's minimum
+input delays set them. Each top copy of the partition carries its 1,107 cells, so the four
+add 4,428 to the top's 2,238. The partition's other class rose from 67 to
+227, nearly all from the repair on the routes, and was not looked into.
+
+6 Not checked
 =============
 
 - Slack before the route SS repair is taken on placement estimates, not on
