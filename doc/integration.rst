@@ -158,19 +158,19 @@ ceilings are 350 ps for clk_core at top sinks, 595 ps for clk_core at
 partition sinks (450 ps in use, because of the hierarchy's skew limit), 420
 ps for clk_link and 714 ps for clk_vault. Skew is held to 80 ps per domain
 within one level and 100 ps across the hierarchy, and the same figures apply
-to every crossing between clk_core and a divided clock. In run T26, on the
-routed partition of run V16, the top's latest clk_core registers read
-350.0 ps against 350 ps at SS, and clk_core spans 104.4 ps across the
-hierarchy against 100 ps (the top's earliest registers at 295.6 ps, u_vp0's
-latest partition registers at 400.0 ps), which is open (Run record: closure
-runs, section 15). Clock figures leave out the constraints' driving cell on
-the clk_core port.
+to every crossing between clk_core and a divided clock. In run T27, the
+release run, on its partition (equal to run V16), the top's clk_core
+registers read 312.1 to 349.1 ps against the 350 ps ceiling at SS, u_vp0's
+partition registers up to 400.5 ps, and clk_core spans 89.2 ps across the
+hierarchy at SS and 85.4 ps at FF against 100 ps (Run record: closure runs,
+section 16). Clock figures leave out the constraints' driving cell on the
+clk_core port.
 
 3.4 Crossing-skew table
 -----------------------
 
-The table below comes from the final routed databases of run T26 and the
-partition V16 on sign-off's extraction, as ``make own-crossing-skew`` wrote
+The table below comes from the final routed databases of run T27 (both
+levels) on sign-off's extraction, as ``make own-crossing-skew`` wrote
 it (``doc/crossing_skew.rst`` is that generated file, committed unchanged).
 Every crossing passes at SS and FF.
 
@@ -304,10 +304,10 @@ The whole sign-off run of run V13 passed the partition's 0.5% (Run record:
 first full pass, partition and top level, section 10), and run V10 read
 0.374% (section 9). Run T18 read 2.57% on VDD and 3.00% on VSS against the
 top's 2.5%, worst at the egress register files (section 14); with the M8/M9
-mesh at 10 um, run T26's sign-off reads 1.67% on VDD and 1.93% on VSS, and
-run V16's 0.357% and 0.374% (Run record: closure runs, section 15). On the
-workload's activity at TT, run V16 gives 21.2 mW for the partition and run
-T26 133.7 mW for the top; both rest on the register file's typical-only
+mesh at 10 um, run T27's sign-off reads 1.67% on VDD and 1.93% on VSS at the
+top and 0.357% and 0.374% in the partition (Run record: closure runs,
+section 16). On the workload's activity at TT, run T27 gives 21.2 mW for
+the partition and 133.7 mW for the top; both rest on the register file's typical-only
 model and are estimates.
 
 7 Scan
@@ -377,8 +377,8 @@ empty cell.
 The top's abstract is its bounding box, obstructed on every layer with the
 notch included, and it gives VDD and VSS only as pins at the die edge on M1,
 M2, M6 and M8. The L outline and the M9 mesh on which the bumps land are in
-the GDS. The hand-off of runs V16 and T26 was built by ``make handoff`` in
-the clean checkout that built and signed off T26 (commit bc9719b, the
-manifest regenerated at e2abe37). Both levels end sign-off on their
-``tool:`` rows alone; clk_core skew across the hierarchy (104.4 ps at SS
-against 100) is open (Run record: closure runs, section 15).
+the GDS. The hand-off of run T27 was built by ``make handoff`` in the clean
+checkout that built and signed off T27 (commit 29aad97, the manifest
+regenerated once the run table named T27). Both levels end sign-off on
+their ``tool:`` rows alone, whose stand-ins pass, and every own check
+passes (Run record: closure runs, section 16).

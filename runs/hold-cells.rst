@@ -1,6 +1,6 @@
-=======================================================
-Run record: hold repair cells (T18, V13, T21, T26, V16)
-=======================================================
+============================================================
+Run record: hold repair cells (T18, V13, T21, T26, V16, T27)
+============================================================
 
 1 Hold cells by class
 =====================
@@ -232,7 +232,44 @@ input delays set them. Each top copy of the partition carries its 1,107 cells, s
 add 4,428 to the top's 2,238. The partition's other class rose from 67 to
 227, nearly all from the repair on the routes, and was not looked into.
 
-6 Not checked
+6 Release run T27
+=================
+
+Run T27 (29aad97) is the release run, built by ``make signoff`` from an
+empty build folder (``closure.rst``, section 16); its partition is equal to
+V16, and ``make own-hold-cells`` in that checkout gives the partition the
+same 1,107 cells (48.88 ns at FF, 104.21 ns at SS). The top's tree now runs
+its far-register rule before the trim rounds.
+
+=====================  ==============  =========  =========  ==============
+Class                  Cause           T26 cells  T27 cells  T27 delay (ns)
+=====================  ==============  =========  =========  ==============
+scan chains            implementation  1,315      1,330      58.33
+scan ports             budget          41         39         1.88
+link inputs            budget          528        522        21.76
+top to partition       implementation  244        223        10.18
+clk_core and clk_fab   implementation  15         15         0.77
+vault and other ports  budget          2          3          0.15
+register files         implementation  77         108        4.78
+other                  implementation  16         20         0.90
+total                                  2,238      2,260      98.76
+=====================  ==============  =========  =========  ==============
+
+At SS T27's cells add 210.79 ns. Its repairs gave these lines::
+
+    func FF   cts_setup.odb, placement estimate                  1468 cells, 8 above margin
+    func SS   cts_hold_ff.odb, placement estimate                 515 cells, 0 above margin
+    shift FF  cts_hold_ss.odb, placement estimate                  63 cells, 59 above margin
+    shift SS  no cells, not timed                                   0 cells, 0 above margin
+    route SS  cts.odb, placement estimate, not global routes        7 cells, 7 above margin
+    ECO FF    droute.odb, extracted in session                    207 cells, 0 above margin
+
+Against T18, the top's implementation classes went from 8,803 cells to
+1,696, and the budget classes from 559 to 564. The rise in register files
+(77 to 108) came with the repair on the routes (207 cells against 169) and
+was not looked into.
+
+7 Not checked
 =============
 
 - Slack before the route SS repair is taken on placement estimates, not on

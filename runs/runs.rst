@@ -55,6 +55,8 @@ T24  a6624f5  vsw_top    route (7 + 4)   -68.7     -1,681    -3.2 FF    0       
 T25  543607a  vsw_top    route (1 pass)  +10.3 GR  0         +10.7 SS   0          18,650  99,222 um2 die
 V16  bc9719b  vsw_vpair  final (GDS)     +148.7    0         +8.0 FF    0          0       81.6 x 130.1 um
 T26  bc9719b  vsw_top    final (GDS)     +11.3     0         +9.5 FF    0          0       99,222 um2 die
+V16  29aad97  vsw_vpair  final (GDS)     +148.7    0         +8.0 FF    0          0       81.6 x 130.1 um
+T27  29aad97  vsw_top    final (GDS)     +19.7     0         +8.8 FF    0          0       99,222 um2 die
 ===  =======  =========  ==============  ========  ========  =========  =========  ======  ==========================
 
 V1 had NUM_ENTRIES = 16 (29,611 placed cells), V2 the chosen 12 (25,614).
@@ -193,3 +195,9 @@ views came out byte-identical to V16's, and its sign-off run repeated V16's
 figures. T26 is the top from synthesis on that partition, built and signed
 off by ``make signoff`` in the same checkout at bc9719b; its figures are
 its sign-off run's (setup at SS in func mode, hold at FF, func and shift).
+T27 is the release run (``closure.rst``, section 16): ``make signoff`` at
+29aad97 in a new clone with an empty build folder, both levels rebuilt from
+synthesis. Its partition (the V16 row at 29aad97) came out equal to V16
+(database, DEF, netlist and views byte-identical; the GDS equal but for the
+dates in its headers). Both rows' figures are their sign-off runs' (setup
+at SS in func mode, hold at FF, func and shift).

@@ -1,19 +1,20 @@
 name,figure,value
 vsw_top,bench_link_flit_rate_pct,100
 vsw_top,bench_rowhit_read_cycles,4
-vsw_top,cell_area_um2,8353.68
+vsw_top,cell_area_um2,8666.57
 vsw_top,core_area_um2,99021.1
 vsw_top,die_area_um2,99222.3
 vsw_top,excepted_endpoints,4820
 vsw_top,exceptions,19
-vsw_top,hold_slack_ns,-0.003166
+vsw_top,hold_slack_ns,0.008804
 vsw_top,max_delays_ns,1.25
 vsw_top,multicycles,7
 vsw_top,period_ns,1.25
-vsw_top,setup_slack_ns,-0.068657
+vsw_top,power_mw,133.714
+vsw_top,setup_slack_ns,0.019732
 vsw_top,synth_cells,39712
 vsw_top,timed_endpoints,65153
-vsw_top,wire_length_um,653875
+vsw_top,wire_length_um,663224
 vsw_vpair,bench_link_flit_rate_pct,100
 vsw_vpair,bench_rowhit_read_cycles,4
 vsw_vpair,cell_area_um2,4658.63
