@@ -78,7 +78,10 @@ checkout. Its partition came out equal to run V16 (database, DEF, netlist
 and views byte-identical; the GDS equal but for the dates in its headers).
 
 **Release 1.0 (tag v1.0) is not signed off**: only SIGNOFF PASS is signed
-off, and both levels end SIGNOFF OPEN. What stays open is only the `tool:`
+off, and both levels end SIGNOFF OPEN. The tag marks the commit that
+records T27; its design, constraint and flow files are those of 29aad97,
+and both levels' whole sign-off, run again on T27's databases at db5d021,
+read SIGNOFF OPEN with 27 checks passed each (the record check included). What stays open is only the `tool:`
 rows below, whose stand-ins pass, and the top's `levels` row that follows
 the partition's; every other sign-off check and every own check passes.
 
