@@ -25,31 +25,30 @@ and the partition's placement density map of run V7 (065bd78) in
 
 ## Targets and results
 
-Figures come from the runs and commits named in the table and are recorded
-in `runs/` (run table `runs/runs.rst`, which gives each run's commit). Timing
-at placement is at SS with ideal clocks, scan flops, clock gates, 5% OCV and
-the specification's uncertainties; clock-tree figures use placement-estimated
-parasitics and "GR" marks global-route parasitics. Figures of run V10 come
-from its whole `signoff run` on extracted parasitics unless marked "flow",
-which marks the flow's own report on its own extraction; those of runs V12
-and V13 come from their whole `signoff run` (on 2fa2b88 and db8ba23) in the
-same way. Figures that touch
-the register files rest on their typical-only model and are estimates.
+Figures come from the release run T27 (commit 29aad97; its partition
+equal to run V16, df74f83) unless another run is named, and are recorded
+in `runs/` (run table `runs/runs.rst`, which gives each run's commit).
+Routed figures come from T27's whole `signoff run` on extracted parasitics
+or from the own checks (`make own`) on T27's final databases, as marked.
+Timing at placement is the flow's own report at SS with ideal clocks, scan
+flops, clock gates, 5% OCV and the specification's uncertainties. Figures
+that touch the register files rest on their typical-only model and are
+estimates.
 
 | Target                                   | Specification         | Measured                               | Source (run, commit)                 |
 |------------------------------------------|-----------------------|----------------------------------------|--------------------------------------|
-| Link flit rate, each way                 | 100%                  | 100%, also with both directions loaded | testbench test=workload (c58178f)    |
-| Row-hit read per vault                   | 4 clk_vault cycles    | 4.00                                   | testbench test=workload (c58178f)    |
-| Partition size                           | about 22,000 cells    | 25,129 cells synthesized, 28,375 in the final database with tree, hold and repair cells (taps and fill not counted; NUM_ENTRIES 12) | run V16 (df74f83) |
+| Link flit rate, each way                 | 100%                  | 100.0%, also with both directions loaded | run T27 (sign-off bench, test=workload) |
+| Row-hit read per vault                   | 4 clk_vault cycles    | 4.00                                   | run T27 (sign-off bench, test=workload) |
+| Partition size                           | about 22,000 cells    | 25,129 cells synthesized, 28,371 in the final database with tree, hold and repair cells (taps and fill not counted; NUM_ENTRIES 12) | run T27 (`make own-slvt`; partition equal to V16) |
 | Top's own size                           | about 18,000 cells    | 39,712 synthesized; 65,606 cells in the final database, tree, hold and repair cells included (`make own-utilization`) | run T27 (29aad97) |
-| Partition die / core                     | 54% utilization       | 82.674 x 131.220 um / 81.594 x 130.140 um, 56.1% routed | run V13 (9602efb)       |
-| Top die                                  | L outline, W = 1.4 H  | 372.708 x 266.220 um, notch 130.464 x 106.650 um, 23.3% after the tree | run T13 (49d83b6) |
-| Setup WNS at placement, partition / top  | within 5% (-62 ps)    | +176.5 ps / +79.5 ps                   | runs V7 and T10                      |
+| Partition die / core                     | 54% utilization, 10,850 um2 at most | 82.620 x 130.950 um (10,819 um2 by sign-off's figure) / 81.540 x 129.870 um, 53.4% routed (`make own-utilization`) | run T27 (partition equal to V16) |
+| Top die                                  | L outline, W = 1.4 H, 99,300 um2 at most | 372.708 x 266.220 um, notch 130.464 x 106.650 um, 99,222 um2 by sign-off's figure, 23.7% routed (`make own-utilization`) | run T27 (29aad97) |
+| Setup WNS at placement, partition / top  | within 5% (-62 ps)    | +197.6 ps / +64.1 ps (flow, SS, ideal clocks) | run T27 (29aad97)               |
 | Setup / hold, partition, routed          | 0 / 0                 | +148.7 ps SS / +8.0 ps FF, no removal miss (sign-off) | run T27 (29aad97; partition equal to V16, df74f83) |
 | clk_core insertion, top / partition sinks| 350 / 595 (450) ps    | 349.1 / 400.5 ps at SS (`make own-clock-skew`, driving cell left out; T26: 350.0 / 400.0) | run T27 (29aad97) |
-| clk_core / clk_vault in the partition    | (from its pin)        | 196 to 236 / 255 to 286 ps SS (own-clock-skew, driving cell left out) | run V13 (9602efb) |
-| clk_link / clk_vault insertion           | 420 / 714 ps          | 320.0 / 480.4 ps at SS (`make own-clock-skew`) | run T21 routed on V13 |
-| Skew per domain, partition / top         | 80 ps                 | 40.3 and 31.0 / clk_core 44.6, clk_link 69.7 ps at SS, FF within (own-clock-skew) | runs V13 and T21 (routed) |
+| clk_core / clk_vault in the partition    | (from its pin)        | 202.3 to 252.6 / 241.0 to 273.3 ps at SS (`make own-clock-skew`, driving cell left out) | run T27 (partition equal to V16) |
+| clk_link / clk_vault insertion           | 420 / 714 ps          | 344.2 ps / 421.2 ps (u_vp0) at SS from the top's pin (`make own-clock-skew`) | run T27 (29aad97) |
+| Skew per domain, partition / top         | 80 ps                 | clk_core 50.2, clk_vault 32.3 / clk_core 37.1, clk_link 58.0 ps at SS; 28.4, 25.0 / 30.9, 50.9 ps at FF (`make own-clock-skew`) | run T27 (29aad97) |
 | Skew across the hierarchy                | 100 ps                | 89.2 ps at SS (top registers from 312.1 ps, u_vp0's sinks to 400.5 ps), 85.4 ps at FF (T26: 104.4 at SS) | `make own-clock-skew`: run T27 (29aad97) |
 | Crossing skew, partition / top / across  | 80 / 80 / 100 ps      | 52.5 core to vault, -60.7 vault to core / -37.0 core to link, 58.1 link to core / 45.9 core to partition clk_core, -44.2 back, 72.4 core to partition clk_vault, at SS; all pass at SS and FF (`make own-crossing-skew`) | run T27 (29aad97) |
 | Clock-pin slew at TT, partition / top    | 60 ps                 | 32.1 ps / 48.2 ps (sign-off clocks; T24: 69.3 ps on 12 pins) | run T27 (29aad97) |
@@ -115,10 +114,10 @@ Open, and listed in `signoff/pending`:
 
 - The two `sdc` rows and the top's `levels` row stand as the command's
   faults (below).
-- Run T26's miss, clk_core across the hierarchy at 104.4 ps, came from the
-  order of the far-register rule and the trim rounds in the top's tree
-  stage; 29aad97 fixed it and T27 passes (`runs/closure.rst`, sections 15
-  and 16).
+
+Earlier misses that T27 closes, such as run T26's clk_core skew across the
+hierarchy (104.4 ps at SS, fixed in the top's tree stage at 29aad97), are
+recorded with their causes in `runs/closure.rst` (sections 15 and 16).
 
 ## Tools
 
@@ -139,7 +138,10 @@ link port of the RTL to the specification's budgets on a virtual clock
 without latency (seen to fail on copies with a 2.4 ns maximum vault input
 delay and a 1.0 ns maximum link output delay). Both rows were tried again
 with signoff 1.6d on runs V16 and T26, and again in T27, and read the same
-figures.
+figures; the partition's row, tried once more on T27's database
+(`signoff run --only sdc`), reads [0.376, 2.376] ns in and [0.124, 2.624]
+ns out against the divider's output at SS, the specification's 2.5 and 0.5
+ns budgets shifted by that pin's 124 ps.
 
 ## Use
 
