@@ -17,8 +17,8 @@ create_generated_clock -name clk_vault -source [get_ports clk_core] -edges {1 2 
 set_clock_uncertainty -setup 150 [get_clocks clk_vault]
 set_clock_uncertainty -hold  8   [get_clocks clk_vault]
 
-# Vault port budgets refer to an ideal clk_vault at the clk_core pin, so the
-# virtual clock carries no latency.
+# Vault port budgets refer to an ideal clk_vault at the partition's clk_core
+# pin, so the virtual clock carries no latency.
 create_clock -name vclk_vault -period 5000
 set_clock_uncertainty -setup 150 [get_clocks vclk_vault]
 set_clock_uncertainty -hold  8   [get_clocks vclk_vault]
@@ -74,8 +74,17 @@ set_output_delay {*}$core_clock -min 0   $core_outputs
 set vault_inputs  [get_ports {vlt*_cmd_rdy vlt*_wd_rdy vlt*_rd_vld vlt*_rd_data*}]
 set vault_outputs [get_ports {vlt*_cmd_vld vlt*_cmd_op* vlt*_cmd_bank* vlt*_cmd_row* vlt*_cmd_col* vlt*_wd_vld vlt*_wd_data* vlt*_rd_rdy}]
 
+# The top's vault budgets (2.5 ns, minimum 0.5 ns in and 0 out) count from
+# its own clk_core pin. The top's tree reaches this pin Lp later, and the
+# top's port buffer and wire add d, so here they become 2.5 ns + Lp + d out
+# and 2.5 ns + d - Lp in (0.5 ns + d - Lp minimum). The values below hold
+# while Lp + d <= 0.35 ns on every output, d <= Lp on every input and
+# Lp - d <= 0.25 ns, at SS and FF (run T24 put the partition pins 141 to 152
+# ps behind the top's at SS). The minimum output delay stays 0, which the
+# rule's Lp + d only eases. make own-vault-derivation measures Lp and d on
+# the top's database and holds them to these bounds.
 set_input_delay  -clock vclk_vault -max 2500 $vault_inputs
-set_input_delay  -clock vclk_vault -min 500  $vault_inputs
-set_output_delay -clock vclk_vault -max 2500 $vault_outputs
+set_input_delay  -clock vclk_vault -min 250  $vault_inputs
+set_output_delay -clock vclk_vault -max 2850 $vault_outputs
 set_output_delay -clock vclk_vault -min 0    $vault_outputs
 

@@ -33,13 +33,15 @@ reason = "scan flops are swapped in and stitched by the flow after synthesis"
 # ---------------------------------------------------------------- port budgets
 # The partition's own budgets, from its place in the top. rq_, rs_ and cfg_ are
 # registered on both sides of the boundary, so each side gives the outside 40% of
-# clk_core. Vault ports keep the top's vault budget, since the top adds only a port
-# buffer in its strip.
+# clk_core. Vault ports take the top's vault budget moved to this level's clk_core
+# pin: 2.5 ns + Lp + d out and 2.5 ns + d - Lp in, where Lp is the top tree's
+# latency to the pin and d the top's port path, both measured on the top's database
+# by make own-vault-derivation (bounds in the constraints).
 [[timing.port]]
 name      = ["vlt*"]
 modes     = ["func"]
-input_ns  = [0.5, 2.5]
-output_ns = [0.0, 2.5]
+input_ns  = [0.25, 2.5]
+output_ns = [0.0, 2.85]
 against   = "pin"
 
 [[timing.port]]

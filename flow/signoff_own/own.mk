@@ -142,12 +142,14 @@ own:
 # These stand in for sign-off's sdc item on the partition's vault ports and
 # the top's link ports, which the command measures against the dividers'
 # output pins. The specification states them against the ideal divided
-# clocks at the clk_core pin: vaults 2.5/2.5 ns on vclk_vault (5.0 ns),
-# links 1.0/1.1 ns on vclk_link (2.5 ns), minimum input delays 10% of the
-# period and minimum output delays 0.
+# clocks at the clk_core pin: links 1.0/1.1 ns on vclk_link (2.5 ns), minimum
+# input delay 10% of the period and minimum output delay 0. The partition's
+# vault budgets are the top's 2.5/2.5 ns on vclk_vault (5.0 ns) moved to its
+# own clk_core pin by the bounds that own-vault-derivation holds: 2.5 ns in
+# (0.25 minimum) and 2.85 ns out (0 minimum).
 own-vault-budgets:
 	tclsh $(OWN_TCL)/port_budgets.tcl vault $(CONSTRAINTS)/vsw_vpair.func.sdc rtl/vpair/vsw_vpair.sv \
-	  'vlt[ab]_\w+' vclk_vault 5000 500 2500 0 2500
+	  'vlt[ab]_\w+' vclk_vault 5000 250 2500 0 2850
 
 own-link-budgets:
 	tclsh $(OWN_TCL)/port_budgets.tcl link $(CONSTRAINTS)/vsw_top.func.sdc rtl/top/vsw_top.sv \

@@ -45,6 +45,7 @@ package vsw_pkg;
 
   // ---------------------------------------------------------------- credits and buffers
   localparam int LINK_CREDITS    = 8;
+  localparam int PARTNER_CREDITS = 255;   // most tx credits a partner may hold out
   localparam int LINK_CREDIT_WAIT = 16;
   localparam int RS_FIFO_DEPTH   = 8;
   localparam int EGRESS_DEPTH    = 64;

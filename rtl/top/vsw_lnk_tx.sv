@@ -20,7 +20,7 @@ module vsw_lnk_tx
 
   localparam int INDEX_W  = $clog2(EGRESS_DEPTH);
   localparam int PTR_W    = INDEX_W + 1;
-  localparam int CREDIT_W = $clog2(LINK_CREDITS + 1);
+  localparam int CREDIT_W = $clog2(PARTNER_CREDITS + 1);
   localparam int HALF_W   = FLIT_W / 2;
 
   logic [PTR_W-1:0]  wr_ptr;
@@ -83,6 +83,8 @@ module vsw_lnk_tx
   // ==========================================================================
 
   // ---------------------------------------------------------------- partner credits
+  // The count holds every grant the interface allows a partner, up to
+  // PARTNER_CREDITS flits of its receive buffer.
   logic                credit_pin;
   logic [CREDIT_W-1:0] credit_count;
 

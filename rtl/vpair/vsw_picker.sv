@@ -14,6 +14,7 @@ module vsw_picker
   input  logic [N-1:0]           valid,
   input  logic [N-1:0]           alloc,
   input  logic [N-1:0]           blocked,
+  input  logic [N-1:0]           ready,
   input  logic [N-1:0]           cand_col,
   input  logic [N-1:0]           cand_row,
   input  logic [N-1:0]           cand_row_forced,
@@ -98,29 +99,28 @@ module vsw_picker
   // ==========================================================================
   // Forced entry
   // ==========================================================================
-  // The oldest valid entry never has a dependency, so it stands for the
-  // oldest entry that is free to issue.
-  logic [N-1:0] oldest_valid;
-  logic [7:0]   oldest_count;
+  // The oldest ready entry (no dependency, all beats stored) whose count has
+  // reached STARVE is forced. A write still waiting for beats is never
+  // forced, so it cannot hold the picker.
+  logic [N-1:0] at_limit;
+  logic [N-1:0] forced;
   logic         force_on;
 
-  assign oldest_valid = oldest_of(valid, older);
-
   always_comb begin
-    oldest_count = '0;
     for (int i = 0; i < N; i++) begin
-      oldest_count = oldest_count | ({8{oldest_valid[i]}} & pass_count_q[i]);
+      at_limit[i] = ready[i] & (pass_count_q[i] >= cfg_starve);
     end
   end
 
-  assign force_on = (|valid) & (oldest_count >= cfg_starve);
+  assign forced   = oldest_of(at_limit, older);
+  assign force_on = |at_limit;
 
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
       focus_q    <= '1;
       force_on_q <= 1'b0;
     end else begin
-      focus_q    <= force_on ? oldest_valid : '1;
+      focus_q    <= force_on ? forced : '1;
       force_on_q <= force_on;
     end
   end

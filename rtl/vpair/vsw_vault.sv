@@ -85,6 +85,7 @@ module vsw_vault
   logic [N-1:0]                    valid;
   logic [N-1:0]                    alloc;
   logic [N-1:0]                    blocked;
+  logic [N-1:0]                    ready;
   logic [N-1:0]                    cand_col;
   logic [N-1:0]                    cand_row;
   logic [N-1:0]                    cand_row_forced;
@@ -173,6 +174,7 @@ module vsw_vault
     .valid           (valid),
     .alloc           (alloc),
     .blocked         (blocked),
+    .ready           (ready),
     .cand_col        (cand_col),
     .cand_row        (cand_row),
     .cand_row_forced (cand_row_forced),
@@ -193,6 +195,7 @@ module vsw_vault
     .valid           (valid),
     .alloc           (alloc),
     .blocked         (blocked),
+    .ready           (ready),
     .cand_col        (cand_col),
     .cand_row        (cand_row),
     .cand_row_forced (cand_row_forced),

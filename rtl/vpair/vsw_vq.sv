@@ -42,6 +42,7 @@ module vsw_vq
   output logic [N-1:0]                      valid,
   output logic [N-1:0]                      alloc,
   output logic [N-1:0]                      blocked,
+  output logic [N-1:0]                      ready,
   output logic [N-1:0]                      cand_col,
   output logic [N-1:0]                      cand_row,
   output logic [N-1:0]                      cand_row_forced,
@@ -224,11 +225,12 @@ module vsw_vq
   always_comb begin
     for (int b = 0; b < NUM_BANKS; b++) begin
       logic [N-1:0] in_bank;
-      // An arrival holds its bank from the edge that writes it, like a
-      // stored entry.
+      // Only a ready entry holds its bank open against another entry's PRE.
+      // A ready arrival (a read without a dependency) holds it from the edge
+      // that writes it, like a stored entry.
       for (int i = 0; i < N; i++) begin
-        in_bank[i] = (valid_q[i] & hit_q[i] & (bank_q[i] == BANK_W'(b)))
-                   | (alloc[i] & arr_hit & (arr_bank == BANK_W'(b)));
+        in_bank[i] = (ready[i] & hit_q[i] & (bank_q[i] == BANK_W'(b)))
+                   | (alloc[i] & arr_hit & ~arr_write & ~any_match & (arr_bank == BANK_W'(b)));
       end
       bank_has_hit[b] = |in_bank;
     end
@@ -268,6 +270,10 @@ module vsw_vq
   assign cand_col        = cand_col_q;
   assign cand_row        = cand_row_q;
   assign cand_row_forced = cand_row_forced_q;
+
+  // An entry is ready when it has no dependency and, if a write, all its
+  // beats are stored.
+  assign ready = valid_q & ~blocked & (~write_q | wrready_q);
 
   // ==========================================================================
   // Chosen entry fields
