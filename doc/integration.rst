@@ -184,10 +184,11 @@ The reset domains are listed below.
 ===============  ====================  ===========================  =============================
 Reset            Domain                Release                      Rule for the chip
 ===============  ====================  ===========================  =============================
-``rst_n``        top clk_core and      second or third edge of the  low for at least 16 clk_core
-                 clk_link              domain's clock               cycles
-``rst_core_n``   partition clk_core    one clk_core cycle after     driven by the top
-                                       the top's clk_core logic
+``rst_n``        top clk_core and      third or fourth clk_core     low for at least 16 clk_core
+                 clk_link              edge, second or third        cycles
+                                       clk_link edge
+``rst_core_n``   partition clk_core    same edge as the top's       driven by the top
+                                       clk_core logic
 partition        clk_vault             two clk_vault edges after    none
 synchronizer                           the partition's clk_core
 ``ahb_hresetn``  clk_fab (``ahb_if``)  synchronous to clk_fab       low for at least 3 clk_fab
@@ -203,9 +204,9 @@ falls.
 
 A link partner must leave reset within 8 clk_link cycles of the switch, in
 either order, and must wait 16 clk_link cycles after its own release before
-it sends its first credit. The switch grants its 8 credits from the 16th
-clk_link cycle after its link domain leaves reset, so no credit reaches an
-end that is still in reset.
+it sends its first credit. The switch drives the first of its 8 credits at
+the 19th or 20th clk_link edge after rst_n rises, so no credit reaches an end
+that is still in reset.
 
 ahb_hresetn resets the register port alone and leaves registers, queues and
 links untouched. It is a timed input with the AHB-Lite budget. AHB transfers

@@ -86,7 +86,9 @@ Port           Dir   Width  Reset        Function
 A flit transfers in each clk_link cycle in which its valid is 1. The
 partner sends a flit only while it holds a credit from ``rx_crd``, and the
 switch sends one only while it holds a credit from ``tx_crd``. The switch
-grants 8 credits after reset and starts with none of the partner's.
+grants 8 credits after reset and starts with none of the partner's. The
+partner may hold out up to 255 credits at a time, which the switch counts in
+full.
 
 1.4 Vault ports
 ---------------
@@ -106,14 +108,16 @@ Port           Dir   Width  Reset        Function
 ``wd_vld``     out   1      0            a write beat is offered
 ``wd_rdy``     in    1      none         the vault takes the write beat
 ``wd_data``    out   128    not defined  write beat, bytes 16k to 16k+15 of the line
-                                         in beat k
+                                         in beat k, byte 16k+i at bits 8i+7:8i
 ``rd_vld``     in    1      none         a read beat is offered
 ``rd_rdy``     out   1      0            the switch takes the read beat
 ``rd_data``    in    128    none         read beat, same byte order
 =============  ====  =====  ===========  =============================================
 
 Each channel transfers at a clk_vault edge at which its valid and ready are
-both 1. The switch keeps the bank timing of its specification measured
+both 1. A valid, once high, stays high with its fields unchanged until the
+transfer, on every channel, rd_vld and rd_data of the vault controller
+included. The switch keeps the bank timing of its specification measured
 between command transfers. After each WR it sends that write's four beats in
 order, and beats of consecutive WRs follow in WR order. The vault controller
 must apply commands in transfer order, return four read beats per
@@ -283,13 +287,15 @@ rst_n falls                            ``vlt*_cmd_vld``, ``vlt*_wd_vld`` and
 rst_n low                              no link or vault transfer is accepted or
                                        offered, and rst_n stays low for at least
                                        16 clk_core cycles
-rst_n rises                            clk_link and clk_core domains at the top
-                                       leave reset at the second or third edge,
-                                       the partitions one clk_core cycle later,
-                                       clk_vault two clk_vault edges after that
+rst_n rises                            clk_link leaves reset at the second or
+                                       third clk_link edge, the top's clk_core
+                                       logic and the partitions together at the
+                                       third or fourth clk_core edge, clk_vault
+                                       two clk_vault edges after the partitions
 first link credit                      ``rx_crd`` pulses 8 times, one per
-                                       clk_link cycle, from the 16th clk_link
-                                       cycle after the link's reset ends
+                                       clk_link cycle, the first driven at the
+                                       19th or 20th clk_link edge and first
+                                       sampled by the partner at the 20th or 21st
 link partner release                   within 8 clk_link cycles of the switch,
                                        either order, first credit 16 cycles
                                        after its own release
@@ -371,7 +377,9 @@ clk_fab after the pin's transition.
 Case                                Outcome
 ==================================  ========================================================
 Transfer during rst_n               From the fifth edge after rst_n falls until the flag
-                                    clears, all transfers get ERROR.
+                                    clears, all transfers get ERROR. Address phases at the
+                                    first four edges end with ERROR by the sixth edge, and
+                                    a write among them has no effect.
 Transfer pending when rst_n falls   It completes with OKAY if it finished before the reset
                                     reached ``cfg_ctl``, and otherwise ends with ERROR by the
                                     sixth edge. A write ended with ERROR has no effect.
@@ -380,18 +388,22 @@ rst_n rises                         after rst_n rises get ERROR, and those from 
                                     edge on are answered normally. Between them either
                                     answer is allowed.
 Transfer in the first cycle after   Accepted and completed normally. Wait states may be added
-ahb_hresetn rises                   while a handshake cut by the reset returns to idle, but
-                                    the transfer is neither lost nor given a stale answer.
-Transfer pending when ahb_hresetn   Abandoned. A write takes effect exactly when the pin is
-falls                               still high at the edge that ends its first data-phase
-                                    cycle, and the bus was idle for 4 clk_fab cycles before
-                                    its address phase.
+ahb_hresetn rises                   within the 16 of a normal transfer, while a handshake
+                                    cut by the reset returns to idle, but the transfer is
+                                    neither lost nor given a stale answer.
+Transfer pending when ahb_hresetn   Abandoned. A write has no effect when the pin is low at
+falls                               the edge that ends its first data-phase cycle. It takes
+                                    effect when the pin is still high there and the bus was
+                                    idle for 4 clk_fab cycles before its address phase.
+                                    Otherwise either outcome is allowed.
 TIMING write racing traffic         Choices after the write completes use the new values. A
                                     pair of transfers that straddles the write is spaced by
                                     at least the smaller of the old and new value.
 STARVE write racing traffic         Choices after the write completes use the new limit.
 Counter read racing events          The value is the count at one clk_core cycle within the
-                                    transfer, so events in flight may or may not be counted.
+                                    transfer. An event enters its count at most 2 clk_core
+                                    cycles after it transfers at its port, so events in
+                                    flight may or may not be counted.
 ==================================  ========================================================
 
 5.4 Resets and restarts in mid-traffic

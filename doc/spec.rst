@@ -83,8 +83,8 @@ boundary register  clk_core     ``rq_`` inputs into flops with no logic ahead
                                 clk_vault)
 ``picker``         clk_core     Per vault. First-ready first-come choice over
                                 eight banks, bank timers in clk_vault cycles
-                                through a phase enable, pending command
-                                register
+                                through a phase enable, two pending command
+                                places
 vault port         clk_vault    Per vault. Command and write-beat output
                                 registers, read-beat input register
 ``rsp``            clk_vault,   Two response buffers per vault, then one
@@ -122,7 +122,10 @@ The entry is written at edge 6 and is visible to the picker from then on,
 one cycle inside the limit. The spare cycle can hold one more wire stage (for
 u_vp3's bus around the notch corner). The
 path from the lnk_rx pin register to the rq_xbar stage register crosses from
-clk_link to clk_core and has one clk_core period.
+clk_link to clk_core and has one clk_core period. Without contention, a
+request's first command is offered on cmd_vld at edge 12 when the launch edge
+is also a clk_vault edge, and at edge 10 when it is not. A WR to a row that is
+already open also waits for its four data flits.
 
 2.4 Response pipeline
 ---------------------
@@ -295,19 +298,20 @@ addresses, different vaults and different links is free.
 
 Each vault's picker chooses at most one command per clk_vault cycle. A bank
 is either closed or open on one row. A candidate is a valid entry with no
-dependency. A row hit is a candidate whose bank is open on its row, and a
-write row hit also needs all four beats stored before its WR. The choice is
-made in this order:
+dependency, and it is ready when it is a read or a write with all four beats
+stored. A row hit is a candidate whose bank is open on its row, and a write
+row hit also needs all four beats stored before its WR. The choice is made in
+this order:
 
 1. The oldest row hit whose RD or WR meets bank timing (age matrix).
 2. Otherwise, the oldest candidate whose row command meets bank timing: PRE if
    its bank is open on another row, ACT if its bank is closed. A write may
    have its row opened while its beats are still arriving.
 
-A bank is not precharged while any valid entry, candidate or not, is on its
-open row, unless the starvation rule below forces it. Such an entry waits
-only for beats that are on their way or for an older entry to the same
-address, which is on the same row, so the bank is released in bounded time. An entry is dequeued in the cycle its RD or WR is chosen.
+A bank is not precharged while a ready entry is on its open row, unless the
+starvation rule below forces it. A write that still waits for beats holds no
+bank open and is never forced, so it never keeps other entries of its vault
+from being chosen. An entry is dequeued in the cycle its RD or WR is chosen.
 The dequeue frees the entry, returns its entry credit and clears all
 dependencies on it. This choose, dequeue and dependency-clear loop closes in
 one clk_core cycle.
@@ -316,10 +320,10 @@ one clk_core cycle.
 --------------
 
 Each entry counts how often a younger entry's RD or WR was chosen ahead of
-it while it was valid and had no dependency. When the count of the oldest
-such entry reaches STARVE, only commands for that entry are chosen until it
-issues. STARVE is an 8-bit register with reset value 8, and STARVE = 0 gives
-strict oldest-first order.
+it while it was valid and had no dependency. While any ready entry's count
+has reached STARVE, only commands for the oldest such ready entry are chosen.
+STARVE is an 8-bit register with reset value 8, and STARVE = 0 gives strict
+oldest-first order among ready entries.
 
 7.3 Bank timing
 ---------------
@@ -354,16 +358,21 @@ old and new value.
 7.4 Command, write-data and read paths
 --------------------------------------
 
-The picker fills a clk_core pending register. The clk_vault output register
-loads it when empty or when its current command transfers. cmd_rdy is captured
-only by clk_vault flops, because a path from a vclk_vault input into a
-clk_core flop would have 1.25 ns against a 2.5 ns input delay. With cmd_rdy
-held high, one command goes out every clk_vault cycle.
+The picker fills two clk_core pending places. The clk_vault output register
+loads the older one when empty or when its current command transfers. cmd_rdy
+is captured only by clk_vault flops, because a path from a vclk_vault input
+into a clk_core flop would have 1.25 ns against a 2.5 ns input delay. With
+cmd_rdy held high, one command goes out every clk_vault cycle.
 
 After a WR transfers, its four beats go out on the write-data channel in
 order, read from the write store at clk_vault through an output register.
-wd_rdy stalls them, and beats of consecutive WRs follow in WR order. The slot
-is freed and the write acknowledge queued when the fourth beat transfers.
+wd_rdy stalls them, and beats of consecutive WRs follow in WR order. When no
+earlier beats are waiting, the first beat is offered at the second clk_vault
+edge after the WR transfers and, with wd_rdy high, transfers at the third. The
+slot is freed and the write acknowledge queued when the fourth beat transfers.
+A PRE that waited for write beats transfers at the third clk_vault edge after
+the last beat at the earliest. A write queue of four holds each WR from its
+choice until its acknowledge is sent, and no WR is chosen while it is full.
 
 Each chosen RD pushes its tag and link into an in-order read-return queue,
 and the picker chooses no RD while that queue is full. The vault controller
@@ -417,7 +426,9 @@ carries at most 0.5 flit per cycle in the outbound phase.
 
 The workload run of the testbench reports ``FIGURE link_flit_rate_pct`` (the
 target is 100) and ``FIGURE rowhit_read_cycles`` (the target is at most 4.0
-clk_vault cycles per read).
+clk_vault cycles per read). The row-hit figure holds while the vault
+controller offers each RD's first read beat within 24 clk_vault cycles of the
+RD's transfer, because the read-return queue holds 8 RDs.
 
 9 Clocks, dividers and div_sync
 ===============================
@@ -451,6 +462,9 @@ value from before that edge in hardware and in zero-delay simulation alike.
 A divider built from a toggling register would make simulation capture the
 new value, one clk_core cycle earlier than the hardware. In test_mode the
 gate is held open, so each divided clock is clk_core.
+
+clk_fab may be stopped while no AHB transfer is made. Link and vault traffic
+does not depend on it.
 
 9.2 Restart rule
 ----------------
@@ -523,7 +537,7 @@ Assertion is asynchronous at the pin. ``vsw_reset_sync`` cells at the top
 bring it into clk_core and clk_link. The top registers the clk_core copy and
 sends it to the partitions as ``rst_core_n``, and each partition brings
 ``rst_core_n`` into clk_vault with a synchronizer of its own. Flops outside
-the synchronizers has a synchronous reset or none.
+the synchronizers have a synchronous reset or none.
 
 rst_n clears all queues, buffers, credit counters, write slots, counters and
 registers of the switch. While a domain is in reset, no port of it accepts or
@@ -531,20 +545,25 @@ offers a transfer. The vault ports' valid and ready outputs (cmd_vld, wd_vld
 and rd_rdy) are gated by the partition's clk_vault reset, whose assertion is
 asynchronous, so they are low from the first clk_core edge after rst_n falls
 (the edge at which the top registers ``rst_core_n``), before any clk_vault
-edge, whatever the divider's state. Release is synchronous in each domain and takes two edges
-of that domain's clock (three if the first synchronizer stage resolves
-late). The partitions leave reset one clk_core cycle after the top's clk_core
-logic, and each clk_vault domain two clk_vault edges after that.
+edge, whatever the divider's state. Release is synchronous in each domain.
+clk_link leaves reset at the second clk_link edge after rst_n rises (the third
+if the first synchronizer stage resolves late). The top's clk_core logic and
+the partitions leave reset on the same edge, the third clk_core edge after
+rst_n rises (the fourth if the first stage resolves late), and each clk_vault
+domain two clk_vault edges after the partitions.
 
 10.2 Link credit start
 ----------------------
 
 ``lnk_tx`` starts at zero credits and counts partner pulses only when out of
-reset. Each ``lnk_rx`` grants exactly 8 credits, one pulse per clk_link cycle,
-starting 16 clk_link cycles after its clk_link reset ends. The link partner
-must leave reset within 8 clk_link cycles of the switch, in either order, and
-must also wait 16 clk_link cycles before its first credit. No credit then
-reaches an end that is still in reset, with 8 clk_link cycles of margin.
+reset. Each ``lnk_rx`` grants exactly 8 credits, one pulse per clk_link cycle.
+It drives the first pulse at the 17th clk_link edge after its clk_link reset
+ends, which is the 19th edge after rst_n rises (the 20th if the synchronizer
+resolves late), so the partner first samples it at the 20th or 21st edge. The
+link partner must leave reset within 8 clk_link cycles of the switch, in
+either order, and must also wait 16 clk_link cycles before its first credit.
+No credit then reaches an end that is still in reset, with 8 clk_link cycles
+of margin.
 
 10.3 Register port reset, ahb_hresetn
 -------------------------------------
@@ -671,9 +690,11 @@ there if the placed timing needs it.
 11.4 Macros
 -----------
 
-In each partition, each vault's two write-store macros are placed near that
-vault's interface edge (vault A south, vault B east), with their pin edges
-facing the queue logic and room for hold buffers in front of the pins. At the
+In each partition, each vault's two write-store macros stand side by side at
+the west edge, which has no pins, with vault A's pair centred in the south half
+and vault B's in the north half. Both pairs are mirrored (MY) so that their
+pins face east toward the vault's logic, and the channel between the two
+columns takes the west column's pins and hold buffers. At the
 top, each link's two egress macros are placed by the west edge next to its
 ``lnk_tx``, with their pin edges toward that logic.
 

@@ -6,7 +6,7 @@
 17 Model checking of the vault queue
 ====================================
 
-The ordering rules of the vault queue were checked with two Murphi models before its RTL was written. They are checked with Rumur by ``make -C model model``, which is not part of CI and fails when either model finds an error or runs past five minutes. The message model (``model/vq_messages.m``) covers the exchange of flits, credits, commands, write beats and answers between the links, the queue, the write store and the vault, with the queue free to issue any ready entry. The picker model (``model/vq_picker.m``) steps the queue clock cycle by clock cycle (clk_core) through the choose, dequeue and dependency-clear loop with the arrival that shares the cycle.
+The ordering rules of the vault queue were checked with two Murphi models before its RTL was written. They are checked with Rumur by ``make -C model model``, which is not part of CI and fails when either model finds an error or runs past fifteen minutes. The message model (``model/vq_messages.m``) covers the exchange of flits, credits, commands, write beats and answers between the links, the queue, the write store and the vault, with the queue free to issue any ready entry. The picker model (``model/vq_picker.m``) steps the queue clock cycle by clock cycle (clk_core) through the choose, dequeue and dependency-clear loop with the arrival that shares the cycle.
 
 17.1 Sizes
 ----------
@@ -40,7 +40,7 @@ Order            A command reaches the vault only when no older request to its a
 Data             A read returns the value of the last write to its address that arrived before it. Every write stores the complement of the address's last value, so a missed write is always seen.
 Ownership        An entry and a write slot are held by one request at a time. A write sends only beats that are stored in its own slot. Entry and slot credits at the top, in flight and held always add up to 3 and 2.
 Dependencies     Every dependency bit that is qualified by valid points to an older entry to the same address.
-Deadlock         Rumur's deadlock check, and a liveness property that from every reachable state all requests (message model) or all entries (picker model) can still drain.
+Deadlock         Rumur's deadlock check, and a liveness property that from every reachable state all requests (message model) or all entries (picker model) can still drain. In the picker model the links may also stop sending data flits at any cycle, and from every state reached after that every ready entry can still drain.
 Bounded wait     A ready entry (no dependency, all beats stored) is passed by at most the starvation limit of younger column commands. Picker model only.
 ===============  ==============================================================
 
@@ -53,7 +53,8 @@ The models fix the following points, which the RTL must follow.
 * A free entry and a free write slot are found from the valid and busy bits registered at the start of the cycle (lowest index first), so an entry or a slot freed in a cycle is never given to that cycle's arrival.
 * The arrival's compare and its age row both use the valid bits with the dequeued entry masked out.
 * A write's readiness uses the beat count registered at the start of the cycle. A beat stored in cycle n makes the write ready in cycle n+1.
-* The starvation count advances while an entry is valid with no dependency, even when a write still waits for beats. An entry that has reached the limit can then hold the picker until its link delivers the beats. This costs throughput only, and the liveness check shows that the queue still drains.
+* Only a ready entry (no dependency, all beats stored) counts as a row hit, so a write that still waits for beats holds no bank open.
+* The starvation count advances while an entry is valid with no dependency, even when a write still waits for beats. The oldest ready entry whose count has reached the limit is forced, so a write that waits for beats never holds the picker, and the second liveness property shows that ready entries drain without the links' data flits.
 
 17.4 Findings
 -------------
@@ -81,6 +82,7 @@ Model        Fault                                                Error         
 ===========  ===================================================  ===================================================  ==========
 Picker       Dequeued entry not masked in the arrival's compare   Dependency on an older entry to the same address     1,118
 Picker       Write ready with one beat still to come              Write sent to the vault before its last beat         646
+Picker       Oldest valid entry forced, ready or not              Deadlock after the links stop sending data flits     794,036
 Messages     Write ready with no beat stored                      Write beat read before it was stored                 711
 ===========  ===================================================  ===================================================  ==========
 
@@ -117,7 +119,7 @@ The models were run with four threads. Their figures are given in the following 
 Model         States      Rules fired  Time      Memory
 ============  ==========  ===========  ========  ========
 Messages      3,498,180   15,948,387   164 s     270 MB
-Picker        3,223,250   17,305,872   137 s     200 MB
+Picker        10,969,744  54,229,052   334 s     574 MB
 ============  ==========  ===========  ========  ========
 
 17.7 Limits

@@ -6,7 +6,7 @@ BUILD   := ../build/model
 RUMUR   := rumur
 CC      := cc
 THREADS := 4
-LIMIT   := 300
+LIMIT   := 900
 
 MODELS  := vq_messages vq_picker
 

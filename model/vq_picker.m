@@ -58,6 +58,11 @@ var
   memory       : array [Addr] of boolean;
   shadow       : array [Addr] of boolean;
 
+  -- links that may stop sending data flits for good
+  hold_allowed : boolean;
+  beats_held   : boolean;
+  idle_phase   : boolean;
+
 -- ---------------------------------------------------------------- address map
 -- Addresses 0 and 1 share bank 0 on different rows, address 2 is in bank 1.
 function bank_of(a: Addr): Bank;
@@ -120,9 +125,9 @@ begin
   if go then
     urgent := false;
     for e: Entry do
-      if valid[e] & entry[e].starve = STARVE
+      if ready(e) & entry[e].starve = STARVE
          & forall f: Entry do
-             !(valid[f] & entry[e].older[f] & entry[f].starve = STARVE)
+             !(ready(f) & entry[e].older[f] & entry[f].starve = STARVE)
            end
       then
         urgent := true;
@@ -131,7 +136,7 @@ begin
     end;
 
     if urgent then
-      chosen := ready(pick);
+      chosen := true;
       column := hit(pick);
     else
       for e: Entry do
@@ -293,8 +298,14 @@ begin
 end;
 
 -- ---------------------------------------------------------------- reset
-startstate
+-- With hold_allowed, the links may stop sending data flits at any cycle and
+-- never send another, since no interface rule obliges a partner to send a
+-- write's data.
+ruleset hold: boolean do startstate
 begin
+  hold_allowed := hold;
+  beats_held := false;
+  idle_phase := false;
   for e: Entry do
     valid[e] := false;
     undefine entry[e];
@@ -318,6 +329,7 @@ begin
     memory[a] := false;
     shadow[a] := false;
   end;
+end;
 end;
 
 -- ---------------------------------------------------------------- cycles
@@ -350,12 +362,29 @@ ruleset go: boolean do
 
   ruleset l: Link do
     rule "data flit"
-      open_write[l]
+      open_write[l] & !beats_held
     ==>
     begin
       cycle(go, DATA, l, 0);
     end;
   end;
+end;
+
+rule "links stop sending data"
+  hold_allowed & !beats_held
+==>
+begin
+  beats_held := true;
+end;
+
+-- Once only writes that wait for held data flits remain, the queue is idle
+-- by design. Rumur's deadlock check would count such a state as a deadlock,
+-- so a phase bit lets it step.
+rule "queue idle on held data"
+  beats_held & forall e: Entry do !ready(e) end
+==>
+begin
+  idle_phase := !idle_phase;
 end;
 
 -- ---------------------------------------------------------------- properties
@@ -412,4 +441,7 @@ invariant "ready entry passed at most STARVE times"
   end;
 
 liveness "queue drains"
-  forall e: Entry do !valid[e] end;
+  hold_allowed | forall e: Entry do !valid[e] end;
+
+liveness "ready entries drain while data flits are held"
+  !beats_held | forall e: Entry do !ready(e) end;
