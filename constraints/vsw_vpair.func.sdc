@@ -77,14 +77,15 @@ set vault_outputs [get_ports {vlt*_cmd_vld vlt*_cmd_op* vlt*_cmd_bank* vlt*_cmd_
 # The top's vault budgets (2.5 ns, minimum 0.5 ns in and 0 out) count from
 # its own clk_core pin. The top's tree reaches this pin Lp later, and the
 # top's port buffer and wire add d, so here they become 2.5 ns + Lp + d out
-# and 2.5 ns + d - Lp in (0.5 ns + d - Lp minimum). The values below hold
-# while Lp + d <= 0.35 ns on every output, d <= Lp on every input and
-# Lp - d <= 0.25 ns, at SS and FF (run T24 put the partition pins 141 to 152
-# ps behind the top's at SS). The minimum output delay stays 0, which the
-# rule's Lp + d only eases. make own-vault-derivation measures Lp and d on
-# the top's database and holds them to these bounds.
-set_input_delay  -clock vclk_vault -max 2500 $vault_inputs
+# and 2.5 ns + d - Lp in (0.5 ns + d - Lp minimum). On run T28's routed top,
+# Lp is 114 to 177 ps and d at most 216 ps in and 290 ps out at SS, which
+# gives at most 2.602 ns in and 2.966 ns out, so the budgets below keep at
+# least 34 ps over them. The minimum input delay is under the 0.371 ns
+# derived, and the minimum output delay stays 0, which Lp + d only eases.
+# make own-vault-derivation measures Lp and d on the top's database and
+# holds the derived budgets to these.
+set_input_delay  -clock vclk_vault -max 2650 $vault_inputs
 set_input_delay  -clock vclk_vault -min 250  $vault_inputs
-set_output_delay -clock vclk_vault -max 2850 $vault_outputs
+set_output_delay -clock vclk_vault -max 3000 $vault_outputs
 set_output_delay -clock vclk_vault -min 0    $vault_outputs
 

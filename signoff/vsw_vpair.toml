@@ -36,12 +36,12 @@ reason = "scan flops are swapped in and stitched by the flow after synthesis"
 # clk_core. Vault ports take the top's vault budget moved to this level's clk_core
 # pin: 2.5 ns + Lp + d out and 2.5 ns + d - Lp in, where Lp is the top tree's
 # latency to the pin and d the top's port path, both measured on the top's database
-# by make own-vault-derivation (bounds in the constraints).
+# by make own-vault-derivation (figures in the constraints).
 [[timing.port]]
 name      = ["vlt*"]
 modes     = ["func"]
-input_ns  = [0.25, 2.5]
-output_ns = [0.0, 2.85]
+input_ns  = [0.25, 2.65]
+output_ns = [0.0, 3.0]
 against   = "pin"
 
 [[timing.port]]

@@ -133,11 +133,11 @@ endif
 own_run = $2 > $1 2>&1 && tail -n 1 $1 || { status=1; grep -h '^FAIL\|^Signal' $1 || true; tail -n 1 $1; };
 
 .PHONY: own own-clock-skew own-crossing-skew own-slvt own-utilization own-flat-timing own-vault-budgets \
-        own-link-budgets own-hold-cells
+        own-vault-derivation own-link-budgets own-hold-cells
 
 own:
 	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -k own-clock-skew own-crossing-skew own-slvt own-utilization own-flat-timing \
-	  own-vault-budgets own-link-budgets
+	  own-vault-budgets own-vault-derivation own-link-budgets
 
 # These stand in for sign-off's sdc item on the partition's vault ports and
 # the top's link ports, which the command measures against the dividers'
@@ -145,11 +145,22 @@ own:
 # clocks at the clk_core pin: links 1.0/1.1 ns on vclk_link (2.5 ns), minimum
 # input delay 10% of the period and minimum output delay 0. The partition's
 # vault budgets are the top's 2.5/2.5 ns on vclk_vault (5.0 ns) moved to its
-# own clk_core pin by the bounds that own-vault-derivation holds: 2.5 ns in
-# (0.25 minimum) and 2.85 ns out (0 minimum).
+# own clk_core pin by the top's Lp and d, which own-vault-derivation measures:
+# 2.65 ns in (0.25 minimum) and 3.0 ns out (0 minimum).
 own-vault-budgets:
 	tclsh $(OWN_TCL)/port_budgets.tcl vault $(CONSTRAINTS)/vsw_vpair.func.sdc rtl/vpair/vsw_vpair.sv \
-	  'vlt[ab]_\w+' vclk_vault 5000 250 2500 0 2850
+	  'vlt[ab]_\w+' vclk_vault 5000 250 2650 0 3000
+
+# Lp and d are measured on the top's database and the partition's vault
+# budgets derived from them are held to those in its constraints.
+own-vault-derivation: $(OWN_LIBS_SS) $(OWN_LIBS_FF)
+	@mkdir -p $(OWN_BUILD)/vault
+	@status=0; \
+	$(foreach corner,$(OWN_CORNERS),$(call own_run,$(OWN_BUILD)/vault/derivation_$(corner).log,\
+	  env $(call own_level,vsw_top,$(corner)) OWN_VAULT_SDC=$(OWN_SDC_vsw_vpair) OWN_RESULTS=$(OWN_BUILD)/vault \
+	  $(OWN_OPENROAD) $(OWN_TCL)/vault_derivation.tcl)) \
+	cat $(foreach corner,$(OWN_CORNERS),$(OWN_BUILD)/vault/derivation_$(corner).txt) 2>/dev/null || true; \
+	exit $$status
 
 own-link-budgets:
 	tclsh $(OWN_TCL)/port_budgets.tcl link $(CONSTRAINTS)/vsw_top.func.sdc rtl/top/vsw_top.sv \
