@@ -10,6 +10,7 @@ module vsw_link_model
   input  logic         rst_n,
   input  logic         switch_rst_n,
   input  logic [31:0]  seed,
+  input  int           partner_buffer,
   input  int           send_stall_pct,
   input  int           sink_stall_pct,
   input  logic         hold_credits,
@@ -90,7 +91,7 @@ module vsw_link_model
         if (tx_vld && switch_rst_n) begin
           flits_received++;
           switch_credits--;
-          if (buffer_used >= PARTNER_BUFFER)
+          if (buffer_used >= partner_buffer)
             fail($sformatf("link %0d: flit sent without a credit", link));
           else
             buffer_used++;
@@ -104,7 +105,7 @@ module vsw_link_model
 
         // credit return
         if (since_release == CREDIT_WAIT)
-          credits_to_return += PARTNER_BUFFER;
+          credits_to_return += partner_buffer;
         if (since_release > CREDIT_WAIT && credits_to_return > 0 && !hold_credits) begin
           credit_pulse = 1'b1;
           credits_to_return--;

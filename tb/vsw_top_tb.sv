@@ -219,11 +219,13 @@ module vsw_top_tb;
   int          cmd_stall_pct;
   int          wd_stall_pct;
   int          rd_stall_pct;
+  int          partner_buffer [LINKS];
   logic [3:0]  hold_credits;
   logic [3:0]  hold_data;
   logic [7:0]  cmd_hold;
   logic [7:0]  wd_hold;
   logic [7:0]  rd_hold;
+  int          rd_budget [VAULTS];
   logic [31:0] vault_timing [VAULTS];
 
   int          link_credits        [LINKS];
@@ -235,6 +237,7 @@ module vsw_top_tb;
   int          vault_writes         [VAULTS];
   int          vault_activates      [VAULTS];
   int          vault_writes_pending [VAULTS];
+  int          vault_rd_returned    [VAULTS];
 
   logic        link_tick;
   logic        vault_tick;
@@ -247,6 +250,7 @@ module vsw_top_tb;
       .rst_n          (partner_rst_n[link]),
       .switch_rst_n   (rst_n),
       .seed           (seed),
+      .partner_buffer (partner_buffer[link]),
       .send_stall_pct (send_stall_pct),
       .sink_stall_pct (sink_stall_pct),
       .hold_credits   (hold_credits[link]),
@@ -279,6 +283,7 @@ module vsw_top_tb;
       .cmd_hold           (cmd_hold[vault]),
       .wd_hold            (wd_hold[vault]),
       .rd_hold            (rd_hold[vault]),
+      .rd_budget          (rd_budget[vault]),
       .cmd_vld            (vlt_cmd_vld[vault]),
       .cmd_rdy            (vlt_cmd_rdy[vault]),
       .cmd_op             (vlt_cmd_op[vault]),
@@ -294,7 +299,8 @@ module vsw_top_tb;
       .reads              (vault_reads[vault]),
       .writes             (vault_writes[vault]),
       .activates          (vault_activates[vault]),
-      .writes_pending     (vault_writes_pending[vault])
+      .writes_pending     (vault_writes_pending[vault]),
+      .rd_returned        (vault_rd_returned[vault])
     );
   end
 
@@ -606,22 +612,23 @@ module vsw_top_tb;
     return 4 * (index % 8) + link;
   endfunction
 
-  // hold delays the last data flit by that many more link cycles, and data flits from
-  // held_from on wait while the link's hold_data is set
+  // lead and hold delay the first and the last data flit by that many more link cycles,
+  // and data flits from held_from on wait while the link's hold_data is set
   task automatic send_tagged(int link, int tag, bit write, int vault, addr_t addr, logic [31:0] data_seed,
-                             int gap, int hold = 0, int held_from = 4);
+                             int gap, int hold = 0, int held_from = 4, int lead = 0);
     line_t line = pattern(data_seed);
     tag_busy[link][tag] = 1'b1;
     send_queue[link].push_back('{flit: request_header(8'(tag), write, vault, addr), gap: 0, header: 1'b1,
                                  held: 1'b0});
     if (write)
       for (int beat = 0; beat < 4; beat++)
-        send_queue[link].push_back('{flit: line[128*beat +: 128], gap: gap + (beat == 3 ? hold : 0),
+        send_queue[link].push_back('{flit: line[128*beat +: 128],
+                                     gap: gap + (beat == 0 ? lead : 0) + (beat == 3 ? hold : 0),
                                      header: 1'b0, held: beat >= held_from});
   endtask
 
   task automatic issue(int link, bit write, int vault, addr_t addr, int gap = 0, int hold = 0,
-                       int held_from = 4);
+                       int held_from = 4, int lead = 0);
     int tag = -1;
     while (tag < 0) begin
       for (int step = 0; step < TAGS; step++) begin
@@ -636,7 +643,7 @@ module vsw_top_tb;
     end
     next_tag[link] = (tag + 1) % TAGS;
     next_seed++;
-    send_tagged(link, tag, write, vault, addr, write ? next_seed : 32'h0, gap, hold, held_from);
+    send_tagged(link, tag, write, vault, addr, write ? next_seed : 32'h0, gap, hold, held_from, lead);
   endtask
 
   // ------------------------------------------------------------------ generators
@@ -730,6 +737,24 @@ module vsw_top_tb;
         count++;
     return count;
   endfunction
+
+  // Waits for the response to one request, at most limit link cycles.
+  task automatic wait_answer(int link, int tag, int limit, output bit answered);
+    int waited = 0;
+    while (tag_busy[link][tag] && waited < limit) begin
+      wait_ticks(1);
+      waited++;
+    end
+    answered = !tag_busy[link][tag];
+  endtask
+
+  // Returns in the link cycle after the partner sends its next flit, once the switch has
+  // taken it. "sent" is the partner's count of flits before that one.
+  task automatic wait_taken(int link, int sent);
+    while (link_flits_sent[link] == sent)
+      wait_ticks(1);
+    wait_ticks(1);
+  endtask
 
   task automatic drain(string what, int limit = 20000);
     int waited = 0;
@@ -1368,6 +1393,65 @@ module vsw_top_tb;
     end
   endtask
 
+  // ------------------------------------------------------------------ partner grants above eight
+  // Every partner leaves reset with the switch and grants a receive buffer of 16 or 32
+  // flits, one credit per link cycle, then sends one read. Each response must come back
+  // as five flits on consecutive link cycles. A switch that has lost count of the grant
+  // sends nothing, so the round ends in a reset.
+  localparam int GRANT_WAIT = 200;
+
+  task automatic grant_response(int link, int start, int grant);
+    int waited = 0;
+    while (link_flits_received[link] == start && waited < GRANT_WAIT) begin
+      wait_ticks(1);
+      @(negedge clk_core);
+      waited++;
+    end
+    if (link_flits_received[link] == start) begin
+      fail($sformatf("partner grants: link %0d sent no response flit in %0d link cycles after a grant of %0d credits",
+                     link, GRANT_WAIT, grant));
+      return;
+    end
+    wait_ticks(4);
+    @(negedge clk_core);
+    if (link_flits_received[link] - start != 5)
+      fail($sformatf("partner grants: link %0d sent %0d flits in the five link cycles of a response after a grant of %0d credits",
+                     link, link_flits_received[link] - start, grant));
+  endtask
+
+  task automatic partner_grants();
+    int start [LINKS];
+    for (int round = 0; round < 2; round++) begin
+      int grant         = 16 << round;
+      int errors_before = errors;
+
+      assert_switch_reset();
+      for (int link = 0; link < LINKS; link++)
+        partner_buffer[link] = grant;
+      release_switch_reset(0);
+      wait_link_credits("partner grants");
+
+      for (int link = 0; link < LINKS; link++) begin
+        start[link] = link_flits_received[link];
+        issue(link, 1'b0, 2 * link + round, make_addr(link, link_column(link, 0), row_base()));
+      end
+      fork
+        grant_response(0, start[0], grant);
+        grant_response(1, start[1], grant);
+        grant_response(2, start[2], grant);
+        grant_response(3, start[3], grant);
+      join
+      drain("partner grants", GRANT_WAIT);
+      $display("partner grants: %0d credits, %0d errors", grant, errors - errors_before);
+    end
+
+    assert_switch_reset();
+    for (int link = 0; link < LINKS; link++)
+      partner_buffer[link] = PARTNER_BUFFER;
+    release_switch_reset(0);
+    wait_link_credits("after partner grants");
+  endtask
+
   task automatic test_limits();
     credits_at_zero();
     full_queues();
@@ -1378,6 +1462,7 @@ module vsw_top_tb;
     starvation(3, 6, 3, 4);
     for (int bank = 0; bank < 8; bank++)
       starvation(255, bank, 4 + bank, 1 + bank % 4);
+    partner_grants();
   endtask
 
   // ==========================================================================
@@ -1389,7 +1474,7 @@ module vsw_top_tb;
   // at 31, the miss's PRE can first be chosen near the middle of the range. Each
   // vault meets every offset once, in as many rounds.
   localparam int RACE_ROUNDS = 12;
-  localparam int RACE_FIRST  = 48;
+  localparam int RACE_FIRST  = 44;
 
   longint hold_released [VAULTS];
   int     misses_checked = 0;
@@ -1567,20 +1652,13 @@ module vsw_top_tb;
   // must still be opened, after a PRE when the bank is open on another row, and its WR
   // must wait for the beats. A read of its address, a row hit and a row miss of the same
   // bank then come on another link, late enough that the write alone can have opened
-  // the row. The waiting write and its dependent read keep the bank open, so the miss's
-  // PRE must follow the WR and both RDs of that row.
+  // the row. Neither the waiting write nor its dependent read holds the bank, but the
+  // row hit does, so the miss's PRE must follow the hit's RD.
   int early_checked = 0;
   int held_checked  = 0;
 
   function automatic int core_cycles(realtime from, realtime to);
     return int'((to - from) / period_ns);
-  endfunction
-
-  function automatic int first_on_bank(int vault, int bank);
-    foreach (command_log[vault][index])
-      if (command_log[vault][index].bank == bank)
-        return index;
-    return -1;
   endfunction
 
   task automatic early_row_round(int vault, int write_link, int other_link, int bank, int row, int held_from);
@@ -1632,9 +1710,8 @@ module vsw_top_tb;
     if (command_log[vault][write].at <= beats)
       fail($sformatf("early rows: vault %0d WR %0d clk_core cycles before the write's last beat reached the pin",
                      vault, core_cycles(command_log[vault][write].at, beats)));
-    if (miss < write || miss < read || miss < hit)
-      fail($sformatf("early rows: vault %0d bank %0d precharged while %s on its open row waited", vault, bank,
-                     miss < write ? "a write without its beats" : miss < read ? "a dependent read" : "a row hit"));
+    if (miss < hit)
+      fail($sformatf("early rows: vault %0d bank %0d precharged while a row hit on its open row waited", vault, bank));
   endfunction
 
   task automatic early_rows();
@@ -1666,9 +1743,9 @@ module vsw_top_tb;
   // ------------------------------------------------------------------ precharge against a waiting write
   // A row miss waits on tRAS behind the row of an earlier read, and a write to that row
   // then arrives with its data flits held. Younger row hits of another bank pass the
-  // miss. Under a limit of 255 the write keeps the bank open until its WR. Under a limit
-  // of two the miss is forced after two passes, and its PRE must go out while the write
-  // still waits for its beats.
+  // miss, which is forced after two passes under a limit of two and never under 255. A
+  // write still waiting for its beats holds no bank, so under either limit the miss's
+  // PRE must go out while the write still waits.
   task automatic held_row_round(int vault, int write_link, int other_link, int bank, int row);
     // both rows open, then the miss
     issue(other_link, 1'b0, vault, make_addr(bank ^ 4, 20, row));
@@ -1689,7 +1766,7 @@ module vsw_top_tb;
     rounds_running--;
   endtask
 
-  function automatic void check_held_row(int vault, int bank, int row, bit forced);
+  function automatic void check_held_row(int vault, int bank, int row, int limit);
     int      opened = find_command(vault, 0, OP_ACT, bank, row, -1);
     int      write  = find_command(vault, 0, OP_WR, bank, -1, 22);
     int      closed = find_command(vault, opened + 1, OP_PRE, bank, -1, -1);
@@ -1701,21 +1778,19 @@ module vsw_top_tb;
                      vault, bank));
       return;
     end
-    if (forced && (closed > write || command_log[vault][closed].at >= beats))
-      fail($sformatf("held rows: vault %0d bank %0d kept its row for a write without beats against a forced miss",
-                     vault, bank));
-    if (!forced && closed < write)
-      fail($sformatf("held rows: vault %0d bank %0d precharged %0d clk_vault cycles before the WR on its open row",
-                     vault, bank, command_log[vault][write].cycle - command_log[vault][closed].cycle));
+    if (closed > write || command_log[vault][closed].at >= beats)
+      fail($sformatf("held rows: vault %0d bank %0d kept its row for a write without beats under a limit of %0d",
+                     vault, bank, limit));
   endfunction
 
   task automatic held_rows();
     for (int vault = 0; vault < VAULTS; vault++)
       program_timing(vault, timing_value(3, 3, 31, 2, 3));
     for (int forced = 0; forced < 2; forced++) begin
-      int row = row_base() + 210 + 2 * forced;
+      int row   = row_base() + 210 + 2 * forced;
+      int limit = forced ? STARVE_LOW : 255;
       for (int vault = 0; vault < VAULTS; vault++)
-        ahb_write(reg_vault(vault, 'h04), forced ? STARVE_LOW : 255);
+        ahb_write(reg_vault(vault, 'h04), limit);
 
       for (int group = 0; group < VAULTS / 2; group++) begin
         clear_measures();
@@ -1733,7 +1808,7 @@ module vsw_top_tb;
         log_commands = 1'b0;
 
         for (int vault = 2 * group; vault < 2 * group + 2; vault++)
-          check_held_row(vault, (vault + 5) % 8, row, forced);
+          check_held_row(vault, (vault + 5) % 8, row, limit);
       end
     end
     for (int vault = 0; vault < VAULTS; vault++) begin
@@ -1746,21 +1821,21 @@ module vsw_top_tb;
   // A row miss waits on tRAS behind the row of an earlier read, and a write to that row
   // arrives near the cycle in which the miss's PRE can first be chosen. Its header
   // leaves a set number of link cycles after the read's ACT, a different number in each
-  // vault and round, with the partition's bus otherwise idle. The reads, sent in both
-  // link cycles of a clk_vault cycle, give the shortest delay from a header at the pin
-  // to its first row command at the port, which is the delay of a request chosen in the
-  // cycle its entry is written. A write whose header reached the pin at least that long
-  // before the PRE transferred was in its entry when the PRE was chosen, so it must have
-  // its WR first.
+  // vault and round, with the partition's bus otherwise idle, and its data follows at
+  // once. A write holds its bank from the edge that stores its last beat, and a WR can
+  // be chosen from that edge on. The writes that go first therefore give the shortest
+  // delay from a last data flit at the pin to a command at the port, and a write whose
+  // last data flit reached the pin at least that long before the PRE transferred held
+  // the bank when the PRE was chosen, so it must have its WR first.
   typedef struct {
     int vault;
     int bank;
     int gap;
-    bit write_first;
+    bit ahead;
   } race_t;
 
   race_t race_results [$];
-  int    row_delays   [$];
+  int    data_delays  [$];
 
   task automatic race_round(int vault, int link, int bank, int row, int offset);
     wait_ticks(link % 2);
@@ -1781,21 +1856,20 @@ module vsw_top_tb;
   endtask
 
   function automatic void check_race(int vault, int bank, int row);
-    realtime opener = u_scoreboard.header_time[u_scoreboard.key_of(vault, make_addr(bank, 20, row))];
-    realtime header = u_scoreboard.header_time[u_scoreboard.key_of(vault, make_addr(bank, 22, row))];
-    int      first  = first_on_bank(vault, bank);
+    realtime beats  = last_beat(vault, make_addr(bank, 22, row));
     int      opened = find_command(vault, 0, OP_ACT, bank, row, -1);
     int      write  = find_command(vault, 0, OP_WR, bank, -1, 22);
     int      closed = find_command(vault, opened + 1, OP_PRE, bank, -1, -1);
 
-    if (first < 0 || opened < 0 || write < 0 || closed < 0) begin
+    if (opened < 0 || write < 0 || closed < 0) begin
       fail($sformatf("arrival: vault %0d bank %0d did not open the row, precharge it and send the write", vault,
                      bank));
       return;
     end
-    row_delays.push_back(core_cycles(opener, command_log[vault][first].at));
-    race_results.push_back('{vault: vault, bank: bank, gap: core_cycles(header, command_log[vault][closed].at),
-                             write_first: write < closed});
+    if (write < closed)
+      data_delays.push_back(core_cycles(beats, command_log[vault][write].at));
+    race_results.push_back('{vault: vault, bank: bank, gap: core_cycles(beats, command_log[vault][closed].at),
+                             ahead: write < closed});
   endfunction
 
   task automatic arrival_sweep();
@@ -1834,20 +1908,20 @@ module vsw_top_tb;
           check_race(2 * index + side, bank, row);
       end
 
-    foreach (row_delays[index])
-      if (row_delays[index] < shortest)
-        shortest = row_delays[index];
+    foreach (data_delays[index])
+      if (data_delays[index] < shortest)
+        shortest = data_delays[index];
     foreach (race_results[index]) begin
       race_t race = race_results[index];
-      if (race.write_first)
+      if (race.ahead)
         served++;
       else if (shortest - race.gap < closest)
         closest = shortest - race.gap;
-      if (!race.write_first && race.gap >= shortest)
-        fail($sformatf("arrival: vault %0d bank %0d precharged %0d cycles after the header of a write to its open row",
+      if (!race.ahead && race.gap >= shortest)
+        fail($sformatf("arrival: vault %0d bank %0d precharged %0d cycles after the data of a write to its open row",
                        race.vault, race.bank, race.gap));
     end
-    $display("arrival: %0d of %0d writes served before the PRE, shortest pin-to-port delay %0d clk_core cycles",
+    $display("arrival: %0d of %0d writes served before the PRE, shortest data-to-port delay %0d clk_core cycles",
              served, race_results.size(), shortest);
     $display("arrival: nearest PRE ahead of a write came %0d clk_core cycles short of that delay", closest);
     if (served == 0 || served == race_results.size())
@@ -1857,9 +1931,9 @@ module vsw_top_tb;
   endtask
 
   // ------------------------------------------------------------------ arrival in every entry
-  // An arriving write holds its bank from the edge that writes its entry, and the
-  // hold is built entry by entry, so every vault races a write in each entry
-  // against the first choice of a row miss's PRE, on each bank. Reads stuck
+  // A write holds its bank from the edge that stores its last beat, and the hold
+  // is built entry by entry, so every vault races the data of a write in each
+  // entry against the first choice of a row miss's PRE, on each bank. Reads stuck
   // behind a full read-return queue fill the entries below. An opening write
   // takes the next entry and waits out a long tRCD, so the miss lands above it
   // and the racing write inherits the opener's entry. The top entry is reached
@@ -1914,12 +1988,13 @@ module vsw_top_tb;
     rounds_running--;
   endtask
 
-  // Eight reads fill the read-return queue, then the fillers take the lowest entries.
-  task automatic entry_fill(int vault, int bank, int row, int fillers);
+  // Eight reads with their data held fill the read-return queue.
+  task automatic fill_read_return(int vault, int bank, int row);
     int link   = vault / 2;
     int waited = 0;
 
-    rd_hold[vault] = 1'b1;
+    rd_budget[vault] = vault_rd_returned[vault];
+    rd_hold[vault]   = 1'b1;
     for (int index = 0; index < ENTRY_FILLED; index++)
       issue(link, 1'b0, vault, make_addr(bank, index, row));
     while (waited < 400) begin
@@ -1932,6 +2007,13 @@ module vsw_top_tb;
       wait_ticks(1);
       waited++;
     end
+  endtask
+
+  // The fillers take the lowest entries behind a full read-return queue.
+  task automatic entry_fill(int vault, int bank, int row, int fillers);
+    int link = vault / 2;
+
+    fill_read_return(vault, bank, row);
     for (int index = 0; index < fillers; index++)
       issue(link, 1'b0, vault, make_addr(bank, ENTRY_FILLED + index, row));
     wait_ticks(fillers + 20);
@@ -1957,7 +2039,7 @@ module vsw_top_tb;
       check_race(2 * index + side, bank, row);
   endtask
 
-  // The last offset at which the write still goes first puts it in its entry in the
+  // The last offset at which the write still goes first stores its last beat in the
   // cycle before the PRE's first choice.
   task automatic entry_aim();
     entry_offset = -1;
@@ -1965,7 +2047,7 @@ module vsw_top_tb;
       int served = 0;
       entry_round(0, 0, offset, 1'b0);
       for (int index = race_results.size() - 4; index < race_results.size(); index++)
-        served += race_results[index].write_first;
+        served += race_results[index].ahead;
       if (served == 4)
         entry_offset = offset;
       else if (served == 0 && entry_offset >= 0)
@@ -1988,9 +2070,9 @@ module vsw_top_tb;
       ahb_write(reg_vault(vault, 'h04), 255);
     end
     entry_aim();
-    foreach (row_delays[index])
-      if (row_delays[index] < shortest)
-        shortest = row_delays[index];
+    foreach (data_delays[index])
+      if (data_delays[index] < shortest)
+        shortest = data_delays[index];
 
     for (int side = 0; side < 2; side++)
       for (int level = 0; level < levels; level++)
@@ -2023,10 +2105,10 @@ module vsw_top_tb;
                 race_t race  = race_results[index];
                 string where = $sformatf("arrival in entry %0d: vault %0d bank %0d", level + late, race.vault, race.bank);
                 entry_races++;
-                if (race.write_first)
+                if (race.ahead)
                   continue;
                 if (race.gap >= shortest)
-                  fail($sformatf("%s precharged %0d cycles after the header of a write to its open row", where,
+                  fail($sformatf("%s precharged %0d cycles after the data of a write to its open row", where,
                                  race.gap));
                 else
                   fail($sformatf("%s: the write came %0d cycles after the PRE's first choice", where,
@@ -2048,15 +2130,427 @@ module vsw_top_tb;
     end
   endtask
 
+  // ------------------------------------------------------------------ read arrival in every entry
+  // A ready read holds its bank from the edge that writes its entry, and that hold
+  // is built entry by entry as well. Behind a full read-return queue a read row hit
+  // cannot take its RD, so only the hold keeps back the PRE of a row miss. Every
+  // vault races such a read in each entry, on each bank, in the frame of the entry
+  // races: fillers below, an opening write whose entry the read takes over, and a
+  // missing write. The fillers are reads too, older than the racing read, so they
+  // would take any room in the queue first. After each race the data of exactly as
+  // many reads is let go as there are fillers and racing reads, which leaves the
+  // queue full and the entries empty, and the next round sends its fillers again.
+  //
+  // A write that arrives without its beats holds nothing, even in the cycle its
+  // entry is written. Raced in the same frame, its data comes long after the race,
+  // and the PRE must go out as early as in the rounds that the racing read lost.
+  localparam int FULL_PROBES = 16;
+  localparam int FULL_HOLD   = 24;
+  localparam int FULL_LEAD   = 60;
+
+  race_t full_results [$];
+  int    full_delays  [$];
+  int    full_offset;
+  int    full_rounds;
+  int    full_filler_bank;
+  int    full_filler_row;
+  int    pre_spacing;
+
+  // Lets the data of that many more reads go while the vault's read data is held.
+  function automatic void return_reads(int vault, int reads);
+    if (rd_budget[vault] < vault_rd_returned[vault])
+      rd_budget[vault] = vault_rd_returned[vault];
+    rd_budget[vault] += 4 * reads;
+  endfunction
+
+  function automatic int first_on_bank(int vault, int bank);
+    foreach (command_log[vault][index])
+      if (command_log[vault][index].bank == bank)
+        return index;
+    return -1;
+  endfunction
+
+  function automatic int reads_on_bank(int vault, int bank);
+    int count = 0;
+    foreach (command_log[vault][index])
+      if (command_log[vault][index].op == OP_RD && command_log[vault][index].bank == bank)
+        count++;
+    return count;
+  endfunction
+
+  task automatic full_race(int vault, int bank, int row, int fillers, int offset, bit miss_late, bit write);
+    int link   = vault / 2;
+    int waited = 0;
+    int tags [3];
+
+    for (int index = 0; index < fillers; index++)
+      issue(link, 1'b0, vault, make_addr(full_filler_bank, ENTRY_FILLED + index, full_filler_row));
+    wait_ticks(fillers + 20);
+
+    // opener, then the miss once the row is open
+    @(negedge clk_core);
+    issue(link, 1'b1, vault, make_addr(bank, 20, row));
+    tags[0] = last_tag(link);
+    do begin
+      wait_ticks(1);
+      @(negedge clk_core);
+    end while (find_command(vault, 0, OP_ACT, bank, row, -1) < 0);
+    while (miss_late && find_command(vault, 0, OP_WR, bank, -1, 20) < 0) begin
+      wait_ticks(1);
+      @(negedge clk_core);
+      waited++;
+    end
+    issue(link, 1'b1, vault, make_addr(bank, 21, row + 1));
+    tags[1] = last_tag(link);
+
+    // racing request, then the data of the fillers and a racing read
+    wait_ticks(offset - waited);
+    @(negedge clk_core);
+    issue(link, write, vault, make_addr(bank, 22, row), 0, 0, 4, write ? FULL_LEAD : 0);
+    tags[2] = write ? last_tag(link) : tags[1];
+    wait_ticks(FULL_HOLD);
+    return_reads(vault, fillers + !write);
+    while (tag_busy[link][tags[0]] || tag_busy[link][tags[1]] || tag_busy[link][tags[2]] ||
+           (!write && find_command(vault, 0, OP_RD, bank, -1, 22) < 0) ||
+           reads_on_bank(vault, full_filler_bank) < fillers)
+      wait_ticks(1);
+    rounds_running--;
+  endtask
+
+  // A racing read is ahead when its RD precedes the PRE. For a racing write the gap
+  // is the PRE's distance from the ACT in clk_vault cycles.
+  function automatic void check_full_race(int vault, int bank, int row, bit write);
+    realtime opener = u_scoreboard.header_time[u_scoreboard.key_of(vault, make_addr(bank, 20, row))];
+    realtime header = u_scoreboard.header_time[u_scoreboard.key_of(vault, make_addr(bank, 22, row))];
+    int      first  = first_on_bank(vault, bank);
+    int      opened = find_command(vault, 0, OP_ACT, bank, row, -1);
+    int      racer  = find_command(vault, 0, write ? OP_WR : OP_RD, bank, -1, 22);
+    int      closed = find_command(vault, opened + 1, OP_PRE, bank, -1, -1);
+    int      spacing;
+
+    if (first < 0 || opened < 0 || racer < 0 || closed < 0) begin
+      fail($sformatf("full queue: vault %0d bank %0d did not open the row, precharge it and send the %s", vault, bank,
+                     write ? "write" : "read"));
+      return;
+    end
+    spacing = int'(command_log[vault][closed].cycle - command_log[vault][opened].cycle);
+    if (!write)
+      full_delays.push_back(core_cycles(opener, command_log[vault][first].at));
+    if (!write && closed < racer && spacing < pre_spacing)
+      pre_spacing = spacing;
+    full_results.push_back('{vault: vault, bank: bank,
+                             gap: write ? spacing : core_cycles(header, command_log[vault][closed].at),
+                             ahead: racer < closed});
+  endfunction
+
+  task automatic full_round(int side, int bank, int fillers, int offset, bit miss_late, bit write);
+    int row = row_base() + 1200 + 2 * full_rounds;
+    full_rounds++;
+    clear_measures();
+    log_commands   = 1'b1;
+    rounds_running = 4;
+    for (int index = 0; index < 4; index++) begin
+      automatic int vault = 2 * index + side;
+      fork
+        full_race(vault, bank, row, fillers, offset, miss_late, write);
+      join_none
+    end
+    while (rounds_running > 0)
+      wait_ticks(1);
+    log_commands = 1'b0;
+    for (int index = 0; index < 4; index++)
+      check_full_race(2 * index + side, bank, row, write);
+  endtask
+
+  // The read-return queue of each vault on one side is filled with reads of the
+  // filler bank, and stays full until full_part_end.
+  task automatic full_part_start(int side, int filler_bank);
+    full_filler_bank = filler_bank;
+    full_filler_row  = row_base() + 1100 + full_rounds;
+    clear_measures();
+    log_commands   = 1'b1;
+    rounds_running = 4;
+    for (int index = 0; index < 4; index++) begin
+      automatic int vault = 2 * index + side;
+      fork
+        begin
+          fill_read_return(vault, full_filler_bank, full_filler_row);
+          rounds_running--;
+        end
+      join_none
+    end
+    while (rounds_running > 0)
+      wait_ticks(1);
+    log_commands = 1'b0;
+  endtask
+
+  task automatic full_part_end(int side);
+    for (int vault = side; vault < VAULTS; vault += 2)
+      rd_hold[vault] = 1'b0;
+    drain("arrival behind a full read-return queue");
+  endtask
+
+  // Aims on bank 0 of each partition's vault A. The last offset at which any read goes
+  // first is taken, so that a fault in one vault cannot move the aim. The rounds that
+  // the reads lost give the PRE's earliest distance from the ACT.
+  task automatic full_aim();
+    for (int vault = 0; vault < VAULTS; vault++) begin
+      program_timing(vault, timing_value(ENTRY_RCD, 3, ENTRY_RAS, 2, 3));
+      ahb_write(reg_vault(vault, 'h04), 255);
+    end
+    full_offset = -1;
+    pre_spacing = 1000;
+    full_part_start(0, 7);
+    for (int offset = ENTRY_FIRST; offset < ENTRY_FIRST + FULL_PROBES; offset++) begin
+      int served = 0;
+      full_round(0, 0, 0, offset, 1'b0, 1'b0);
+      for (int index = full_results.size() - 4; index < full_results.size(); index++)
+        served += full_results[index].ahead;
+      if (served > 0)
+        full_offset = offset;
+      else if (full_offset >= 0)
+        break;
+    end
+    full_part_end(0);
+    if (full_offset < 0 || pre_spacing == 1000)
+      fail("full queue: the offsets did not cross the PRE's first choice");
+  endtask
+
+  // Every entry and bank of each vault, with a racing read or a racing write.
+  task automatic full_sweep(bit write);
+    int shortest = 1000;
+    int levels   = vsw_pkg::NUM_ENTRIES - 1;
+    int races    = 0;
+    string what  = write ? "write arrival without beats" : "read arrival";
+
+    full_aim();
+    foreach (full_delays[index])
+      if (full_delays[index] < shortest)
+        shortest = full_delays[index];
+
+    for (int side = 0; side < 2 && full_offset >= 0; side++)
+      for (int level = 0; level < levels; level++)
+        for (int part = 0; part < (level == 0 ? 1 : 2); part++) begin
+          full_part_start(side, part == 0 ? 7 : 3);
+          for (int bank = 0; bank < 8; bank++) begin
+            if (level > 0 && (part == 0) == (bank == 7))
+              continue;
+            for (int late = 0; late < (level == levels - 1 ? 2 : 1); late++) begin
+              full_round(side, bank, level, full_offset, late, write);
+              for (int index = full_results.size() - 4; index < full_results.size(); index++) begin
+                race_t race  = full_results[index];
+                string where = $sformatf("%s in entry %0d: vault %0d bank %0d", what, level + late, race.vault,
+                                         race.bank);
+                races++;
+                if (write && race.gap != pre_spacing)
+                  fail($sformatf("%s: PRE %0d clk_vault cycles after the ACT, %0d without the write", where,
+                                 race.gap, pre_spacing));
+                else if (!write && !race.ahead && race.gap >= shortest)
+                  fail($sformatf("%s precharged %0d cycles after the header of a read to its open row", where,
+                                 race.gap));
+                else if (!write && !race.ahead)
+                  fail($sformatf("%s: the read came %0d cycles after the PRE's first choice", where,
+                                 shortest - race.gap));
+              end
+            end
+          end
+          full_part_end(side);
+        end
+
+    $display("%s in every entry: %0d races at %0d link cycles after the opener's ACT, PRE %0d clk_vault cycles after it",
+             what, races, full_offset, pre_spacing);
+    for (int vault = 0; vault < VAULTS; vault++) begin
+      program_timing(vault, TIMING_RESET);
+      ahb_write(reg_vault(vault, 'h04), STARVE_RESET);
+    end
+  endtask
+
+  // ------------------------------------------------------------------ write data held for an answer
+  // A partner may hold a write's data flits until one of its own reads is answered, as a
+  // read-modify-write engine does. A write still waiting for its beats neither holds its
+  // bank open nor is forced, so the read must get its commands and its answer while the
+  // data waits. The data is let go after ANSWER_WAIT link cycles in any case, so that a
+  // switch waiting for it does not stop the run.
+  localparam int ANSWER_WAIT = 500;
+
+  int data_held_checked = 0;
+
+  task automatic release_after_answer(string what, int vault, int write_link, int read_link, int read_tag,
+                                      output bit answered);
+    wait_answer(read_link, read_tag, ANSWER_WAIT, answered);
+    if (!answered)
+      fail($sformatf("%s: vault %0d did not answer a read in %0d link cycles while a write's data waited for it",
+                     what, vault, ANSWER_WAIT));
+    hold_data[write_link] = 1'b0;
+  endtask
+
+  // The bank is open on row and idle. The read R misses it, and the write W that follows
+  // R on the same link hits it.
+  task automatic data_after_miss(int vault, int bank, int row, output bit answered);
+    int link = vault % LINKS;
+    int read_tag;
+
+    // bank open on row, nothing queued
+    issue(link, 1'b0, vault, make_addr(bank, 0, row));
+    wait_answer(link, last_tag(link), ANSWER_WAIT, answered);
+    wait_ticks(4);
+
+    // R, then W with its data held until R is answered
+    clear_measures();
+    log_commands    = 1'b1;
+    hold_data[link] = 1'b1;
+    issue(link, 1'b0, vault, make_addr(bank, 1, row + 1));
+    read_tag = last_tag(link);
+    issue(link, 1'b1, vault, make_addr(bank, 2, row), 0, 0, 0);
+    release_after_answer("data after a row miss", vault, link, link, read_tag, answered);
+    drain("data after a row miss");
+    log_commands = 1'b0;
+  endtask
+
+  function automatic void check_data_after_miss(int vault, int bank, int row);
+    int closed = find_command(vault, 0, OP_PRE, bank, -1, -1);
+    int opened = find_command(vault, closed + 1, OP_ACT, bank, row + 1, -1);
+    int read   = find_command(vault, opened + 1, OP_RD, bank, -1, 1);
+    int write  = find_command(vault, 0, OP_WR, bank, -1, 2);
+
+    if (closed < 0 || opened < 0 || read < 0 || write < 0)
+      fail($sformatf("data after a row miss: vault %0d bank %0d did not send PRE, ACT and RD for the read and WR for the write",
+                     vault, bank));
+    else if (write < read)
+      fail($sformatf("data after a row miss: vault %0d bank %0d sent the write's WR ahead of the read's RD", vault,
+                     bank));
+  endfunction
+
+  // Under a limit of 0 the write W is the oldest entry with no passes, and the read R
+  // from another link comes eight clk_core cycles after W's header.
+  task automatic data_under_zero_limit(int vault, int bank, int row);
+    int write_link = vault % LINKS;
+    int read_link  = (vault + 1) % LINKS;
+    int sent       = link_flits_sent[write_link];
+    int read       = -1;
+    int write      = -1;
+    bit answered;
+
+    ahb_write(reg_vault(vault, 'h04), 0);
+    clear_measures();
+    log_commands = 1'b1;
+
+    hold_data[write_link] = 1'b1;
+    issue(write_link, 1'b1, vault, make_addr(bank, 3, row), 0, 0, 0);
+    wait_taken(write_link, sent);
+    repeat (8) @(posedge clk_core);
+    issue(read_link, 1'b0, vault, make_addr(bank, 4, row + 1));
+    release_after_answer("data under a limit of 0", vault, write_link, read_link, last_tag(read_link), answered);
+    drain("data under a limit of 0");
+    log_commands = 1'b0;
+
+    read  = find_command(vault, 0, OP_RD, bank, -1, 4);
+    write = find_command(vault, 0, OP_WR, bank, -1, 3);
+    if (answered && (read < 0 || write < 0))
+      fail($sformatf("data under a limit of 0: vault %0d bank %0d did not send the read and the write", vault, bank));
+    else if (answered && write < read)
+      fail($sformatf("data under a limit of 0: vault %0d bank %0d sent the write's WR ahead of the read's RD", vault,
+                     bank));
+    ahb_write(reg_vault(vault, 'h04), STARVE_RESET);
+  endtask
+
+  task automatic data_held();
+    for (int vault = 0; vault < VAULTS; vault++) begin
+      int bank = (vault + 2) % 8;
+      int row  = row_base() + 600 + 4 * vault;
+      bit answered;
+      data_after_miss(vault, bank, row, answered);
+      if (answered)
+        check_data_after_miss(vault, bank, row);
+      data_under_zero_limit(vault, bank, row + 2);
+      data_held_checked += 2;
+    end
+  endtask
+
+  // ------------------------------------------------------------------ oldest ready entry forced
+  // Two writes X and O to one address wait for late data, O behind X, while row hits of
+  // bank b pass the ready read E to another row of b. tRAS at 31 keeps E's PRE back while
+  // the hits go. Under a limit of two E must not be passed a third time, because it is
+  // then the oldest ready entry at the limit, although X is older and O has fewer passes.
+  localparam int X_LEAD = 120;
+  localparam int O_LEAD = 300;
+
+  int oldest_checked = 0;
+  int most_passes    = 0;
+
+  task automatic oldest_ready_forced(int vault, int bank, int row);
+    int    first_link  = vault % LINKS;
+    int    second_link = (vault + 1) % LINKS;
+    int    read_link   = (vault + 2) % LINKS;
+    addr_t shared      = make_addr((bank + 3) % 8, 3, row + 3);
+    int    sent;
+    int    read;
+    int    passes      = 0;
+    bit    answered;
+
+    program_timing(vault, timing_value(3, 3, 31, 2, 3));
+    ahb_write(reg_vault(vault, 'h04), STARVE_LOW);
+
+    // bank b open on row and idle
+    issue(read_link, 1'b0, vault, make_addr(bank, 9, row));
+    wait_answer(read_link, last_tag(read_link), ANSWER_WAIT, answered);
+    wait_ticks(40);
+    clear_measures();
+    log_commands = 1'b1;
+
+    // X, then O eight clk_core cycles after X's header
+    sent = link_flits_sent[first_link];
+    issue(first_link, 1'b1, vault, shared, 0, 0, 4, X_LEAD);
+    wait_taken(first_link, sent);
+    repeat (8) @(posedge clk_core);
+    sent = link_flits_sent[second_link];
+    issue(second_link, 1'b1, vault, shared, 0, 0, 4, O_LEAD);
+    wait_taken(second_link, sent);
+    repeat (8) @(posedge clk_core);
+
+    // w0, E, then seven hits of w0's row
+    issue(read_link, 1'b0, vault, make_addr(bank, 0, row + 1));
+    issue(read_link, 1'b0, vault, make_addr(bank, 1, row + 2));
+    for (int column = 2; column <= 8; column++)
+      issue(read_link, 1'b0, vault, make_addr(bank, column, row + 1));
+    drain("oldest ready entry forced");
+    log_commands = 1'b0;
+
+    read = find_command(vault, 0, OP_RD, bank, -1, 1);
+    for (int index = 0; index < read; index++)
+      if (command_log[vault][index].op == OP_RD && command_log[vault][index].bank == bank &&
+          command_log[vault][index].column >= 2)
+        passes++;
+    oldest_checked++;
+    if (passes > most_passes)
+      most_passes = passes;
+    if (read < 0)
+      fail($sformatf("oldest ready entry forced: vault %0d did not send E's RD", vault));
+    else if (passes > STARVE_LOW)
+      fail($sformatf("oldest ready entry forced: vault %0d passed E with %0d younger RDs under a limit of %0d",
+                     vault, passes, STARVE_LOW));
+
+    ahb_write(reg_vault(vault, 'h04), STARVE_RESET);
+    program_timing(vault, TIMING_RESET);
+  endtask
+
   task automatic test_picker();
     early_rows();
     held_hits();
     blocked_passes();
     held_rows();
+    data_held();
+    for (int vault = 0; vault < VAULTS; vault++)
+      oldest_ready_forced(vault, (vault + 4) % 8, row_base() + 700 + 8 * vault);
+    $display("oldest ready entry forced: at most %0d younger RDs passed E under a limit of %0d", most_passes,
+             STARVE_LOW);
+    full_sweep(1'b1);
     $display("picker: %0d misses beside waiting hits, %0d dependent reads after their writes", misses_checked,
              forced_checked);
-    $display("picker: %0d writes with rows opened ahead of their beats, %0d rows held by waiting writes",
+    $display("picker: %0d writes with rows opened ahead of their beats, %0d rows precharged beside waiting writes",
              early_checked, held_checked);
+    $display("picker: %0d reads with a write's data held for their answer, %0d reads at the limit behind waiting writes",
+             data_held_checked, oldest_checked);
   endtask
 
   // ==========================================================================
@@ -3009,8 +3503,12 @@ module vsw_top_tb;
     cmd_hold      = '0;
     wd_hold       = '0;
     rd_hold       = '0;
-    for (int vault = 0; vault < VAULTS; vault++)
+    for (int link = 0; link < LINKS; link++)
+      partner_buffer[link] = PARTNER_BUFFER;
+    for (int vault = 0; vault < VAULTS; vault++) begin
       vault_timing[vault] = TIMING_RESET;
+      rd_budget[vault]    = 0;
+    end
     set_stalls(0, 0, 0, 0, 0);
     clear_measures();
     measure_reads      = 1'b0;
@@ -3027,8 +3525,8 @@ module vsw_top_tb;
     case (test_name)
       "workload":  watchdog_us = 60.0;
       "order":     watchdog_us = 100.0;
-      "picker":    watchdog_us = 60.0;
-      "arrival":   watchdog_us = 150.0;
+      "picker":    watchdog_us = 300.0;
+      "arrival":   watchdog_us = 400.0;
       "reset_ahb": watchdog_us = 60.0;
       default:     watchdog_us = 40.0;
     endcase
@@ -3077,6 +3575,7 @@ module vsw_top_tb;
       "arrival": begin
         arrival_sweep();
         arrival_entries();
+        full_sweep(1'b0);
       end
       "test_mode": begin
         test_mode_write_cuts();

@@ -17,6 +17,7 @@ module vsw_vault_model
   input  logic         cmd_hold,
   input  logic         wd_hold,
   input  logic         rd_hold,
+  input  int           rd_budget,
 
   input  logic         cmd_vld,
   output logic         cmd_rdy,
@@ -34,7 +35,8 @@ module vsw_vault_model
   output int           reads,
   output int           writes,
   output int           activates,
-  output int           writes_pending
+  output int           writes_pending,
+  output int           rd_returned
 );
 
   localparam int NEVER = -1000;
@@ -219,6 +221,7 @@ module vsw_vault_model
         wd_rdy_next  = 1'b0;
         rd_vld_next  = 1'b0;
         rd_data_next = '0;
+        rd_returned  = 0;
         held_cmd_vld = 1'b0;
         held_wd_vld  = 1'b0;
       end else begin
@@ -239,8 +242,10 @@ module vsw_vault_model
           take_beat();
         if (cmd_vld && cmd_rdy)
           take_command();
-        if (rd_vld && rd_rdy)
+        if (rd_vld && rd_rdy) begin
           void'(beat_queue.pop_front());
+          rd_returned++;
+        end
 
         // read data, in command order behind earlier writes
         while (read_queue.size() > 0 && writes_done >= read_queue[0].writes_before) begin
@@ -253,10 +258,13 @@ module vsw_vault_model
         // ready and valid for the next edge
         cmd_rdy_next = !cmd_hold && !chance(random_state, cmd_stall_pct);
         wd_rdy_next  = !wd_hold && !chance(random_state, wd_stall_pct);
+
+        // While rd_hold is set, read beats still go out until rd_returned reaches rd_budget.
         if (rd_vld && !rd_rdy)
           rd_vld_next = 1'b1;
         else
-          rd_vld_next = beat_queue.size() > 0 && !rd_hold && !chance(random_state, rd_stall_pct);
+          rd_vld_next = beat_queue.size() > 0 && (!rd_hold || rd_returned < rd_budget) &&
+                        !chance(random_state, rd_stall_pct);
         rd_data_next = rd_vld_next ? beat_queue[0] : '0;
       end
     end
@@ -284,6 +292,7 @@ module vsw_vault_model
     writes             = 0;
     activates          = 0;
     writes_pending     = 0;
+    rd_returned        = 0;
     cycle              = 0;
     switch_reset_ticks = 0;
   end
