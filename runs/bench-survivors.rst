@@ -241,3 +241,27 @@ at the first clk_fab edge after the fall, which the sweep does not accept
 (``HREADYOUT rose at the first clk_fab edge after the fall``). The sweep is
 written for the working tree's ``ahb_if``. The gate-level runs and coverage
 were not run on this bench.
+
+8 Mutants on the mended picker and bank rule
+============================================
+
+The mended RTL of closure record section 18 draws new mutants. In runs of
+the mutants check on the working tree before its bench was finished, two
+survived. Both are caught by the bench at 8754343, and run T28's sign-off
+caught 50 of 50 at the top and 49 of 50 in the partition (101 left,
+section 4).
+
+=========  ======  ===========================================  ==================================
+Level      Number  Change                                       Answer
+=========  ======  ===========================================  ==================================
+vsw_top    28      the arrival hold of a read in entry 6, bank  killed by test=arrival, task
+                   6 of u_vp0's vault B                         ``full_sweep(0)``
+vsw_vpair  19      ``vsw_vq.sv:233``, ``arr_write`` stuck at 0  killed by test=picker, task
+                   in ``~arr_write`` of ``bank_has_hit``        ``full_sweep(1)``
+=========  ======  ===========================================  ==================================
+
+``full_sweep`` races an arrival in every entry, bank and vault against the
+first choice of a PRE while the read-return queue is full. A read row hit
+must issue its RD before the PRE. A write without its beats holds nothing,
+so the PRE must go out as early as in the rounds that the read lost (17
+clk_vault cycles after the ACT, measured in the same run).

@@ -57,6 +57,9 @@ V16  bc9719b  vsw_vpair  final (GDS)     +148.7    0         +8.0 FF    0       
 T26  bc9719b  vsw_top    final (GDS)     +11.3     0         +9.5 FF    0          0       99,222 um2 die
 V16  29aad97  vsw_vpair  final (GDS)     +148.7    0         +8.0 FF    0          0       81.6 x 130.1 um
 T27  29aad97  vsw_top    final (GDS)     +19.7     0         +8.8 FF    0          0       99,222 um2 die
+V17  43a554a  vsw_vpair  final (GDS)     +122.6    0         +8.5 FF    0          0       81.8 x 130.4 um
+T28  43a554a  vsw_top    final (GDS)     +10.8     0         +9.1 FF    0          0       99,827 um2 die
+V18  1253fa6  vsw_vpair  final (GDS)     +123.0    0         +1.4 FF    0          0       81.8 x 130.4 um
 ===  =======  =========  ==============  ========  ========  =========  =========  ======  ==========================
 
 V1 had NUM_ENTRIES = 16 (29,611 placed cells), V2 the chosen 12 (25,614).
@@ -201,3 +204,9 @@ synthesis. Its partition (the V16 row at 29aad97) came out equal to V16
 (database, DEF, netlist and views byte-identical; the GDS equal but for the
 dates in its headers). Both rows' figures are their sign-off runs' (setup
 at SS in func mode, hold at FF, func and shift).
+T28 (``closure.rst``, section 18) is ``make signoff-build`` at 43a554a in
+a new clone, with the mended RTL and interim partition vault budgets; V17
+is its partition. Both were signed off at 8754343 against the final
+constraints; the V17 and T28 figures are those sign-off runs'. V18 is the
+partition laid out again with the final constraints at 1253fa6; its
+figures are the flow's final reports. No top is built on V18 yet.
