@@ -95,8 +95,9 @@ vault port         clk_vault    Per vault. Command and write-beat output
                                 ``div_sync_core``
 =================  ===========  ==============================================
 
-NUM_ENTRIES is 16. Trial synthesis may set it anywhere from 12 to 24 to bring a
-placed partition nearest 22,000 cells. The write slots stay at 16.
+NUM_ENTRIES is 12, chosen by trial synthesis, which may set it anywhere from
+12 to 24 to bring a placed partition nearest 22,000 cells. The write slots
+stay at 16.
 
 2.3 Request pipeline and visibility
 -----------------------------------
