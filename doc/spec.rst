@@ -305,17 +305,17 @@ row hit also needs all four beats stored before its WR. The choice is made in
 this order:
 
 1. The oldest row hit whose RD or WR meets bank timing (age matrix).
-2. Otherwise, the oldest candidate whose row command meets bank timing: PRE if
-   its bank is open on another row, ACT if its bank is closed. A write may
-   have its row opened while its beats are still arriving.
+2. Otherwise, the oldest ready entry whose row command meets bank timing: PRE
+   if its bank is open on another row, ACT if its bank is closed. A write
+   takes no row command until all four of its beats are stored.
 
 A bank is not precharged while a ready entry is on its open row, unless the
 starvation rule below forces it. A write that still waits for beats holds no
-bank open and is never forced, so it never keeps other entries of its vault
-from being chosen. An entry is dequeued in the cycle its RD or WR is chosen.
-The dequeue frees the entry, returns its entry credit and clears all
-dependencies on it. This choose, dequeue and dependency-clear loop closes in
-one clk_core cycle.
+bank open, takes no command and is never forced, so it never keeps other
+entries of its vault from being chosen. An entry is dequeued in the cycle its
+RD or WR is chosen. The dequeue frees the entry, returns its entry credit and
+clears all dependencies on it. This choose, dequeue and dependency-clear loop
+closes in one clk_core cycle.
 
 7.2 Starvation
 --------------

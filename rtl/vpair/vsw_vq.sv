@@ -237,7 +237,10 @@ module vsw_vq
   end
 
   assign arr_cand_col        = ~any_match & arr_hit & ~arr_write & bank_col_ok[arr_bank] & rd_go & cmd_go;
-  assign arr_cand_row_forced = ~any_match & ~arr_hit & bank_row_ok[arr_bank] & cmd_go;
+  // A write takes no row command until its beats are stored, so that it never
+  // undoes the row command of a ready entry of its bank. An arriving write has
+  // none of its beats yet.
+  assign arr_cand_row_forced = ~any_match & ~arr_hit & ~arr_write & bank_row_ok[arr_bank] & cmd_go;
 
   always_comb begin
     for (int i = 0; i < N; i++) begin
@@ -247,7 +250,7 @@ module vsw_vq
       cand_col_d[i] = (ready & hit_q[i] & bank_col_ok[bank_q[i]] & (write_q[i] ? (wrready_q[i] & wr_go) : rd_go))
                     | (alloc[i] & arr_cand_col);
 
-      cand_row_forced_d[i] = (ready & ~hit_q[i] & bank_row_ok[bank_q[i]])
+      cand_row_forced_d[i] = (ready & (~write_q[i] | wrready_q[i]) & ~hit_q[i] & bank_row_ok[bank_q[i]])
                            | (alloc[i] & arr_cand_row_forced);
 
       cand_row_d[i] = alloc[i] ? (arr_cand_row_forced & ~bank_has_hit[arr_bank])
