@@ -202,7 +202,9 @@ TOP_CTS_HOLD_CELLS   := HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75
 # extra iterations, and none elsewhere.
 TOP_GRT_ADJUSTMENTS  := $(GRT_ADJUSTMENTS) M7 0.05
 TOP_GRT_ITERATIONS   := 100
-TOP_GRT_SETUP_MARGIN_PS := 10
+# Setup margin of the repair on global routes. Run T30 repaired to +10.2 ps
+# there and ended at -13.7 ps at sign-off on a clk_link to clk_core path.
+TOP_GRT_SETUP_MARGIN_PS := 30
 # Slew and capacitance margin of the repair on global routes and of the
 # repair on the routed database, in percent. Run T22 routed 17 pins over the
 # 0.32 ns limit at SS (worst 0.398 ns, 24% over) that the repair on global
@@ -236,7 +238,10 @@ TOP_FILL_CELLS       := $(DRT_FILL_CELLS)
 # after the route stage's slew repair had resized three of its hold cells.
 TOP_ECO_CORNER       := FF
 TOP_ECO_HOLD_MARGIN_PS := 10
-TOP_ECO_VARS         := TOP_ECO_CORNER TOP_ECO_HOLD_MARGIN_PS TOP_CTS_SETUP_GUARD_PS TOP_CTS_HOLD_CELLS TOP_CTS_HOLD_BUFFER_PCT \
+# Setup at SS on the extracted routes is repaired by cell swaps alone, which
+# the hold repair's session applies ahead of its own work.
+TOP_ECO_SETUP_MARGIN_PS := 10
+TOP_ECO_VARS         := TOP_ECO_CORNER TOP_ECO_HOLD_MARGIN_PS TOP_ECO_SETUP_MARGIN_PS TOP_CTS_SETUP_GUARD_PS TOP_CTS_HOLD_CELLS TOP_CTS_HOLD_BUFFER_PCT \
                         TOP_GRT_ADJUSTMENTS TOP_GRT_SLEW_MARGIN FLOW_DONT_USE
 
 export $(filter TOP_% VPAIR_PLACED VPAIR_SDC VPAIR_ABSTRACT VPAIR_TREE VPAIR_TIMING VPAIR_GDS,$(.VARIABLES))

@@ -26,9 +26,11 @@ write_spef $spef
 # The setup guard for hold repair, from a session at SS of its own on the
 # same routes (flow/top/eco_guard.tcl). A failed run stops the stage.
 set guard_file $reports/eco_guard_nets.txt
-set ::env(GUARD_DB)   $build/droute.odb
-set ::env(GUARD_SPEF) $spef
-set ::env(GUARD_OUT)  $guard_file
+set swap_file  $reports/eco_setup_swaps.txt
+set ::env(GUARD_DB)    $build/droute.odb
+set ::env(GUARD_SPEF)  $spef
+set ::env(GUARD_OUT)   $guard_file
+set ::env(GUARD_SWAPS) $swap_file
 exec [info nameofexecutable] -no_init -no_splash -exit -threads $::env(DRT_THREADS) flow/top/eco_guard.tcl \
   > $build/logs/eco_guard.log 2>@1
 read_spef $spef
@@ -54,6 +56,24 @@ set statuses [dict create]
 foreach inst [$block getInsts] {
   dict set statuses [$inst getName] [$inst getPlacementStatus]
 }
+
+# Setup swaps from the session at SS, left free to move in legalization
+set swapped [dict create]
+set file [open $swap_file r]
+foreach line [split [read $file] \n] {
+  if {[llength $line] == 0} {
+    continue
+  }
+  lassign $line name master_name
+  set inst   [$block findInst $name]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$inst eq "NULL" || $master eq "NULL"} {
+    error "setup swaps: $name or $master_name not found"
+  }
+  $inst swapMaster $master
+  dict set swapped $name 1
+}
+close $file
 # Slew and capacitance first, on the extracted routes, with scan_en and
 # test_mode free as in the earlier repairs: in run T21, 33 pins at FF were
 # over the slew limit after routing, which the repair at SS on global routes
@@ -72,7 +92,7 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $statuses $name]} {
     incr added
-  } elseif {[$inst getPlacementStatus] ne "NONE"} {
+  } elseif {[$inst getPlacementStatus] ne "NONE" && ![dict exists $swapped $name]} {
     $inst setPlacementStatus LOCKED
   }
 }
@@ -99,6 +119,7 @@ if {[file exists $reports/eco_drc.rpt]} {
 }
 set summary [open $reports/eco_summary.txt w]
 puts $summary [format "%-26s %10d" "guard nets not found" $unmatched]
+puts $summary [format "%-26s %10d" "setup swaps" [dict size $swapped]]
 puts $summary [format "%-26s %10d" "hold cells added" $added]
 puts $summary [format "%-26s %10d" "router violations" $eco_violations]
 close $summary
