@@ -28,8 +28,13 @@ set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
+
+# A swap reaches the global router, which stops the session (addDirtyNet)
+# unless its incremental mode is open. The session writes no database, so
+# the mode is never closed.
 write_slack_summary $reports/eco_setup_before.txt "SS func, routed, before swaps"
 if {[sta::worst_slack_cmd max] < $::env(TOP_ECO_SETUP_MARGIN_PS) * 1e-12} {
+  global_route -start_incremental
   repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN_PS) -skip_buffering -skip_gate_cloning \
     -skip_pin_swap -skip_buffer_removal -skip_last_gasp -verbose
 }
