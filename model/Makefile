@@ -6,7 +6,7 @@ BUILD   := ../build/model
 RUMUR   := rumur
 CC      := cc
 THREADS := 4
-LIMIT   := 900
+LIMIT   := 300
 
 MODELS  := vq_messages vq_picker
 

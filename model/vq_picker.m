@@ -14,9 +14,9 @@ const
   STARVE      : 2;
 
 type
-  Entry : 0..NUM_ENTRIES-1;
-  Slot  : 0..NUM_SLOTS-1;
-  Link  : 0..NUM_LINKS-1;
+  Entry : scalarset(NUM_ENTRIES);
+  Slot  : scalarset(NUM_SLOTS);
+  Link  : scalarset(NUM_LINKS);
   Addr  : 0..NUM_ADDRS-1;
   Bank  : 0..NUM_BANKS-1;
   Row   : 0..NUM_ROWS-1;
@@ -58,10 +58,10 @@ var
   memory       : array [Addr] of boolean;
   shadow       : array [Addr] of boolean;
 
-  -- links that may stop sending data flits for good
-  hold_allowed : boolean;
-  beats_held   : boolean;
-  idle_phase   : boolean;
+  -- links that may stop sending for good
+  stop_allowed  : boolean;
+  links_stopped : boolean;
+  idle_phase    : boolean;
 
 -- ---------------------------------------------------------------- address map
 -- Addresses 0 and 1 share bank 0 on different rows, address 2 is in bank 1.
@@ -103,59 +103,57 @@ begin
   return bank_open[b] & bank_row[b] = row_of(entry[e].addr);
 end;
 
+function same_bank(e: Entry; f: Entry): boolean;
+begin
+  return bank_of(entry[e].addr) = bank_of(entry[f].addr);
+end;
+
+-- ---------------------------------------------------------------- choice
+function at_limit(e: Entry): boolean;
+begin
+  return ready(e) & entry[e].starve = STARVE;
+end;
+
+-- Bank timing can hold back any older candidate in another bank, and any
+-- older row hit of the other direction, so every entry that the RTL's order
+-- reaches under some timing may be chosen. Only a ready entry takes a
+-- command, so a write that waits for beats takes no row command either. A
+-- row command also needs a bank in which no ready entry hits the open row.
+function choosable(e: Entry): boolean;
+begin
+  if !ready(e) then
+    return false;
+  end;
+
+  if exists f: Entry do at_limit(f) end then
+    return at_limit(e)
+      & !exists f: Entry do at_limit(f) & entry[e].older[f] end;
+  end;
+
+  if hit(e) then
+    return !exists f: Entry do
+      hit(f) & entry[e].older[f] & same_bank(e, f)
+        & entry[f].write = entry[e].write
+    end;
+  end;
+
+  return !exists f: Entry do
+    ready(f) & same_bank(e, f) & (hit(f) | entry[e].older[f])
+  end;
+end;
+
 -- ---------------------------------------------------------------- one cycle
-procedure cycle(go: boolean; flit: Flit; l: Link; a: Addr);
+procedure cycle(chosen: boolean; pick: Entry; flit: Flit; l: Link; a: Addr;
+                fresh: Entry; fresh_slot: Slot);
 var
-  chosen  : boolean;
   column  : boolean;
-  pick    : Entry;
-  urgent  : boolean;
-  found   : boolean;
-  fresh   : Entry;
   s       : Slot;
   b       : Bank;
   compare : array [Entry] of boolean;
   hazard  : array [Entry] of boolean;
+  served  : Addr;
 begin
-  chosen := false;
-  column := false;
-  undefine pick;
-
-  -- choose
-  if go then
-    urgent := false;
-    for e: Entry do
-      if ready(e) & entry[e].starve = STARVE
-         & forall f: Entry do
-             !(ready(f) & entry[e].older[f] & entry[f].starve = STARVE)
-           end
-      then
-        urgent := true;
-        pick := e;
-      end;
-    end;
-
-    if urgent then
-      chosen := true;
-      column := hit(pick);
-    else
-      for e: Entry do
-        if hit(e) & forall f: Entry do !(entry[e].older[f] & hit(f)) end then
-          chosen := true;
-          column := true;
-          pick := e;
-        end;
-      end;
-      if !chosen then
-        for e: Entry do
-          if ready(e) & forall f: Entry do !(entry[e].older[f] & ready(f)) end then
-            chosen := true;
-            pick := e;
-          end;
-        end;
-      end;
-    end;
-  end;
+  column := chosen & hit(pick);
 
   -- ghost wait count and starvation counts
   if chosen & column then
@@ -210,17 +208,6 @@ begin
             (g = f | !compare[g] | entry[g].addr != a) | entry[f].older[g]
           end;
     end;
-
-    found := false;
-    for e: Entry do
-      if !found & !valid[e] then
-        found := true;
-        fresh := e;
-      end;
-    end;
-    if !found then
-      error "header with no free entry";
-    end;
   end;
 
   -- dequeue
@@ -232,6 +219,7 @@ begin
       undefine slot_data[s];
       slot_credit := slot_credit + 1;
     end;
+    served := entry[pick].addr;
     valid[pick] := false;
     undefine entry[pick];
     for g: Entry do
@@ -241,6 +229,14 @@ begin
       end;
     end;
     entry_credit := entry_credit + 1;
+
+    -- Values go back to false once no entry holds the address, so that idle
+    -- addresses do not multiply the states. Both must agree by then.
+    if !exists g: Entry do valid[g] & entry[g].addr = served end then
+      assert memory[served] = shadow[served] "write lost at the vault";
+      memory[served] := false;
+      shadow[served] := false;
+    end;
   end;
 
   -- data flit into the write store
@@ -270,16 +266,7 @@ begin
     entry_credit := entry_credit - 1;
 
     if flit = WRITE then
-      found := false;
-      for t: Slot do
-        if !found & !slot_busy[t] then
-          found := true;
-          s := t;
-        end;
-      end;
-      if !found then
-        error "write header with no free slot";
-      end;
+      s := fresh_slot;
       if open_write[l] then
         error "write header while the link's write is open";
       end;
@@ -298,13 +285,13 @@ begin
 end;
 
 -- ---------------------------------------------------------------- reset
--- With hold_allowed, the links may stop sending data flits at any cycle and
--- never send another, since no interface rule obliges a partner to send a
--- write's data.
-ruleset hold: boolean do startstate
+-- With stop_allowed, the links may stop sending at any cycle and never send
+-- another flit, since no interface rule obliges a partner to send a write's
+-- data.
+ruleset stop: boolean do startstate
 begin
-  hold_allowed := hold;
-  beats_held := false;
+  stop_allowed := stop;
+  links_stopped := false;
   idle_phase := false;
   for e: Entry do
     valid[e] := false;
@@ -333,55 +320,124 @@ end;
 end;
 
 -- ---------------------------------------------------------------- cycles
--- A go cycle stands for a clk_core cycle in which the vault port can take a
--- command. The top sends a header only with an entry credit, and a write
--- header only with a slot credit as well.
-ruleset go: boolean do
-  rule "bus idle"
-    true
+-- Every rule is one clk_core cycle. A cycle without a command stands for one
+-- in which the vault port or bank timing holds the picker back. The top
+-- sends a header only with an entry credit, and a write header only with a
+-- slot credit as well.
+-- A header may take any entry and slot that were free at the start of the
+-- cycle. The RTL takes the lowest index, but entries, slots and links are
+-- scalarsets, so every such choice gives the same state up to a renaming.
+
+-- no command
+rule "bus idle"
+  true
+==>
+var
+  p : Entry;
+  l : Link;
+  e : Entry;
+  s : Slot;
+begin
+  cycle(false, p, NONE, l, 0, e, s);
+end;
+
+ruleset l: Link; a: Addr; e: Entry do
+  rule "read header"
+    !links_stopped & !open_write[l] & entry_credit > 0 & !valid[e]
   ==>
+  var
+    p : Entry;
+    s : Slot;
   begin
-    cycle(go, NONE, 0, 0);
+    cycle(false, p, READ, l, a, e, s);
   end;
 
-  ruleset l: Link; a: Addr do
-    rule "read header"
-      !open_write[l] & entry_credit > 0
+  ruleset s: Slot do
+    rule "write header"
+      !links_stopped & !open_write[l] & entry_credit > 0 & slot_credit > 0
+        & !valid[e] & !slot_busy[s]
     ==>
+    var
+      p : Entry;
     begin
-      cycle(go, READ, l, a);
+      cycle(false, p, WRITE, l, a, e, s);
+    end;
+  end;
+end;
+
+ruleset l: Link do
+  rule "data flit"
+    !links_stopped & open_write[l]
+  ==>
+  var
+    p : Entry;
+    e : Entry;
+    s : Slot;
+  begin
+    cycle(false, p, DATA, l, 0, e, s);
+  end;
+end;
+
+-- command for entry p
+ruleset p: Entry do
+  rule "command, bus idle"
+    choosable(p)
+  ==>
+  var
+    l : Link;
+    e : Entry;
+    s : Slot;
+  begin
+    cycle(true, p, NONE, l, 0, e, s);
+  end;
+
+  ruleset l: Link; a: Addr; e: Entry do
+    rule "command, read header"
+      !links_stopped & !open_write[l] & entry_credit > 0 & !valid[e]
+        & choosable(p)
+    ==>
+    var
+      s : Slot;
+    begin
+      cycle(true, p, READ, l, a, e, s);
     end;
 
-    rule "write header"
-      !open_write[l] & entry_credit > 0 & slot_credit > 0
-    ==>
-    begin
-      cycle(go, WRITE, l, a);
+    ruleset s: Slot do
+      rule "command, write header"
+        !links_stopped & !open_write[l] & entry_credit > 0 & slot_credit > 0
+          & !valid[e] & !slot_busy[s] & choosable(p)
+      ==>
+      begin
+        cycle(true, p, WRITE, l, a, e, s);
+      end;
     end;
   end;
 
   ruleset l: Link do
-    rule "data flit"
-      open_write[l] & !beats_held
+    rule "command, data flit"
+      !links_stopped & open_write[l] & choosable(p)
     ==>
+    var
+      e : Entry;
+      s : Slot;
     begin
-      cycle(go, DATA, l, 0);
+      cycle(true, p, DATA, l, 0, e, s);
     end;
   end;
 end;
 
-rule "links stop sending data"
-  hold_allowed & !beats_held
+rule "links stop sending"
+  stop_allowed & !links_stopped
 ==>
 begin
-  beats_held := true;
+  links_stopped := true;
 end;
 
--- Once only writes that wait for held data flits remain, the queue is idle
--- by design. Rumur's deadlock check would count such a state as a deadlock,
--- so a phase bit lets it step.
-rule "queue idle on held data"
-  beats_held & forall e: Entry do !ready(e) end
+-- Once only writes that wait for data flits remain, the queue is idle by
+-- design. Rumur's deadlock check would count such a state as a deadlock, so a
+-- phase bit lets it step.
+rule "queue idle after the links stop"
+  links_stopped & forall e: Entry do !ready(e) end
 ==>
 begin
   idle_phase := !idle_phase;
@@ -441,7 +497,7 @@ invariant "ready entry passed at most STARVE times"
   end;
 
 liveness "queue drains"
-  hold_allowed | forall e: Entry do !valid[e] end;
+  stop_allowed | forall e: Entry do !valid[e] end;
 
-liveness "ready entries drain while data flits are held"
-  !beats_held | forall e: Entry do !ready(e) end;
+liveness "ready entries drain after the links stop"
+  !links_stopped | forall e: Entry do !ready(e) end;
