@@ -1699,13 +1699,14 @@ module vsw_top_tb;
       ahb_write(reg_vault(vault, 'h04), STARVE_RESET);
   endtask
 
-  // ------------------------------------------------------------------ rows opened ahead of write beats
-  // A write arrives with its data flits held at its link from beat held_from on. Its row
-  // must still be opened, after a PRE when the bank is open on another row, and its WR
-  // must wait for the beats. A read of its address, a row hit and a row miss of the same
-  // bank then come on another link, late enough that the write alone can have opened
-  // the row. Neither the waiting write nor its dependent read holds the bank, but the
-  // row hit does, so the miss's PRE must follow the hit's RD.
+  // ------------------------------------------------------------------ rows while a write waits for beats
+  // A write arrives with its data flits held at its link from beat held_from on. A read of
+  // its address, a row hit and a row miss of the same bank come on another link 30 link
+  // cycles later. The write must take no PRE or ACT before its last beat, so the bank's
+  // first row command follows the hit's header, and the hit opens the row ahead of the
+  // beats. In the second round the bank is open on the first round's miss row, and the
+  // hit's PRE comes first. Neither the waiting write nor its dependent read holds the
+  // bank, but the row hit does, so the miss's PRE must follow the hit's RD.
   int early_checked = 0;
   int held_checked  = 0;
 
@@ -1732,38 +1733,64 @@ module vsw_top_tb;
     return u_scoreboard.data_time[u_scoreboard.key_of(vault, addr)];
   endfunction
 
+  function automatic int first_row_command(int vault, int bank, int from);
+    for (int index = from; index < command_log[vault].size(); index++)
+      if (command_log[vault][index].bank == bank && command_log[vault][index].op inside {OP_ACT, OP_PRE})
+        return index;
+    return -1;
+  endfunction
+
   function automatic void check_early_row(int vault, int bank, int row, bit reopened);
-    int      opened = find_command(vault, 0, OP_ACT, bank, row, -1);
-    int      closed = find_command(vault, 0, OP_PRE, bank, -1, -1);
-    int      write  = find_command(vault, 0, OP_WR, bank, -1, 10);
-    int      read   = find_command(vault, write + 1, OP_RD, bank, -1, 10);
-    int      hit    = find_command(vault, 0, OP_RD, bank, -1, 12);
-    int      miss   = find_command(vault, opened + 1, OP_PRE, bank, -1, -1);
-    realtime beats  = last_beat(vault, make_addr(bank, 10, row));
-    realtime reads  = u_scoreboard.header_time[u_scoreboard.key_of(vault, make_addr(bank, 10, row))];
+    string   what    = "rows while a write waits";
+    int      first   = first_row_command(vault, bank, 0);
+    int      opened  = find_command(vault, 0, OP_ACT, bank, row, -1);
+    int      closed  = find_command(vault, 0, OP_PRE, bank, -1, -1);
+    int      write   = find_command(vault, 0, OP_WR, bank, -1, 10);
+    int      read    = find_command(vault, write + 1, OP_RD, bank, -1, 10);
+    int      hit     = find_command(vault, 0, OP_RD, bank, -1, 12);
+    int      miss    = find_command(vault, opened + 1, OP_PRE, bank, -1, -1);
+    int      written = find_command(vault, miss + 1, OP_ACT, bank, row, -1);
+    realtime beats   = last_beat(vault, make_addr(bank, 10, row));
+    realtime arrived = u_scoreboard.header_time[u_scoreboard.key_of(vault, make_addr(bank, 12, row))];
+    realtime at;
 
     early_checked++;
-    if (opened < 0 || write < 0 || read < 0 || hit < 0 || miss < 0) begin
-      fail($sformatf("early rows: vault %0d bank %0d did not send the write, its read, the hit and the miss",
-                     vault, bank));
+    if (opened < 0 || write < 0 || read < 0 || hit < 0 || miss < 0 || written < 0 || written > write) begin
+      fail($sformatf("%s: vault %0d bank %0d did not send the write, its read, the hit and the miss", what, vault,
+                     bank));
       return;
     end
-    if (command_log[vault][opened].at >= beats)
-      fail($sformatf("early rows: vault %0d bank %0d row %0d opened %0d clk_core cycles after the write's last beat",
-                     vault, bank, row, core_cycles(beats, command_log[vault][opened].at)));
 
-    // The dependent read's header is the later one at the write's address.
-    if (command_log[vault][opened].at >= reads)
-      fail($sformatf("early rows: vault %0d bank %0d row %0d opened only after reads of the row arrived", vault,
-                     bank, row));
+    // The waiting write is the bank's only candidate until the hit arrives.
+    at = command_log[vault][first].at;
+    if (at < arrived)
+      fail($sformatf("%s: vault %0d bank %0d sent %s for the waiting write %0d clk_core cycles before the hit arrived",
+                     what, vault, bank, command_text(command_log[vault][first]), core_cycles(at, arrived)));
+    at = command_log[vault][opened].at;
+    if (at >= beats)
+      fail($sformatf("%s: vault %0d bank %0d row %0d opened %0d clk_core cycles after the write's last beat",
+                     what, vault, bank, row, core_cycles(beats, at)));
     if (reopened && (closed < 0 || closed > opened))
-      fail($sformatf("early rows: vault %0d bank %0d was not precharged for the write ahead of its beats", vault,
+      fail($sformatf("%s: vault %0d bank %0d was not precharged for the hit ahead of the write's beats", what, vault,
                      bank));
-    if (command_log[vault][write].at <= beats)
-      fail($sformatf("early rows: vault %0d WR %0d clk_core cycles before the write's last beat reached the pin",
-                     vault, core_cycles(command_log[vault][write].at, beats)));
+
+    // write's own PRE and ACT
+    for (int index = miss + 1; index <= written; index++) begin
+      command_t command = command_log[vault][index];
+      if (command.bank != bank || !(command.op inside {OP_ACT, OP_PRE}))
+        continue;
+      if (command.op == OP_ACT && command.row == row + 1)
+        continue;
+      if (command.at <= beats)
+        fail($sformatf("%s: vault %0d bank %0d sent %s for the write %0d clk_core cycles before its last beat",
+                       what, vault, bank, command_text(command), core_cycles(command.at, beats)));
+    end
+    at = command_log[vault][write].at;
+    if (at <= beats)
+      fail($sformatf("%s: vault %0d WR %0d clk_core cycles before the write's last beat reached the pin", what, vault,
+                     core_cycles(at, beats)));
     if (miss < hit)
-      fail($sformatf("early rows: vault %0d bank %0d precharged while a row hit on its open row waited", vault, bank));
+      fail($sformatf("%s: vault %0d bank %0d precharged while a row hit on its open row waited", what, vault, bank));
   endfunction
 
   task automatic early_rows();
@@ -1783,7 +1810,7 @@ module vsw_top_tb;
         end
         while (rounds_running > 0)
           wait_ticks(1);
-        drain("rows opened ahead of write beats");
+        drain("rows while a write waits for beats");
         log_commands = 1'b0;
 
         for (int vault = 2 * group; vault < 2 * group + 2; vault++)
@@ -2519,6 +2546,97 @@ module vsw_top_tb;
     end
   endtask
 
+  // With STARVE at its reset value, the write W to row r1 waits for its data, and the
+  // read R to row r2 of the same bank comes from another link eight clk_core cycles
+  // after W's header credit is returned. W must take no row command while it waits, or
+  // it and R precharge and open the bank in turn for ever. The bank starts closed, open
+  // on r1 or open on r2. Banks are closed only after a reset, so these rounds run first.
+  localparam int BANK_CLOSED   = 0;
+  localparam int BANK_ON_WRITE = 1;
+  localparam int BANK_ON_READ  = 2;
+
+  function automatic string command_text(command_t command);
+    case (command.op)
+      OP_ACT:  return $sformatf("ACT %0d", command.row);
+      OP_PRE:  return "PRE";
+      OP_RD:   return "RD";
+      default: return "WR";
+    endcase
+  endfunction
+
+  function automatic string bank_commands(int vault, int bank, int most);
+    string text  = "";
+    int    count = 0;
+    foreach (command_log[vault][index]) begin
+      if (command_log[vault][index].bank != bank)
+        continue;
+      if (count == most)
+        return {text, ", ..."};
+      if (count > 0)
+        text = {text, ", "};
+      text = {text, command_text(command_log[vault][index])};
+      count++;
+    end
+    return text;
+  endfunction
+
+  task automatic data_at_reset_limit(int vault, int bank, int row, int state);
+    string what       = "write data at the reset limit";
+    int    open_row   = state == BANK_ON_WRITE ? row : row + 1;
+    string start      = state == BANK_CLOSED ? "closed" : $sformatf("open on %0d", open_row);
+    int    write_link = vault % LINKS;
+    int    read_link  = (vault + 1) % LINKS;
+    int    sent;
+    int    write_tag;
+    string expected;
+    string seen;
+    bit    answered;
+
+    // bank state
+    if (state != BANK_CLOSED) begin
+      issue(read_link, 1'b0, vault, make_addr(bank, 0, open_row));
+      wait_answer(read_link, last_tag(read_link), ANSWER_WAIT, answered);
+      wait_ticks(4);
+    end
+    clear_measures();
+    log_commands = 1'b1;
+
+    // W with its data held, then R
+    hold_data[write_link] = 1'b1;
+    sent                  = link_flits_sent[write_link];
+    issue(write_link, 1'b1, vault, make_addr(bank, 1, row), 0, 0, 0);
+    write_tag = last_tag(write_link);
+    wait_taken(write_link, sent);
+    while (link_credits[write_link] < LINK_CREDITS)
+      @(posedge clk_core);
+    repeat (8) @(posedge clk_core);
+    issue(read_link, 1'b0, vault, make_addr(bank, 2, row + 1));
+    release_after_answer(what, vault, write_link, read_link, last_tag(read_link), answered);
+
+    wait_answer(write_link, write_tag, ANSWER_WAIT, answered);
+    if (!answered)
+      fail($sformatf("%s: vault %0d did not acknowledge the write in %0d link cycles after its data was sent", what,
+                     vault, ANSWER_WAIT));
+    drain(what);
+    log_commands = 1'b0;
+
+    expected = $sformatf("RD, PRE, ACT %0d, WR", row);
+    if (state != BANK_ON_READ)
+      expected = {$sformatf("ACT %0d, ", row + 1), expected};
+    if (state == BANK_ON_WRITE)
+      expected = {"PRE, ", expected};
+    seen = bank_commands(vault, bank, 8);
+    if (seen != expected)
+      fail($sformatf("%s: vault %0d bank %0d (%s) sent %s, expected %s", what, vault, bank, start, seen, expected));
+    data_held_checked++;
+  endtask
+
+  task automatic data_held_at_reset_limit();
+    for (int vault = 0; vault < VAULTS; vault++)
+      for (int state = BANK_CLOSED; state <= BANK_ON_READ; state++)
+        data_at_reset_limit(vault, (vault + 6) % 8, row_base() + 800 + 8 * vault + 2 * state, state);
+  endtask
+
   // ------------------------------------------------------------------ oldest ready entry forced
   // Two writes X and O to one address wait for late data, O behind X, while row hits of
   // bank b pass the ready read E to another row of b. tRAS at 31 keeps E's PRE back while
@@ -2587,6 +2705,7 @@ module vsw_top_tb;
   endtask
 
   task automatic test_picker();
+    data_held_at_reset_limit();
     early_rows();
     held_hits();
     blocked_passes();
@@ -2599,7 +2718,7 @@ module vsw_top_tb;
     full_sweep(1'b1);
     $display("picker: %0d misses beside waiting hits, %0d dependent reads after their writes", misses_checked,
              forced_checked);
-    $display("picker: %0d writes with rows opened ahead of their beats, %0d rows precharged beside waiting writes",
+    $display("picker: %0d writes without row commands while waiting for beats, %0d rows precharged beside waiting writes",
              early_checked, held_checked);
     $display("picker: %0d reads with a write's data held for their answer, %0d reads at the limit behind waiting writes",
              data_held_checked, oldest_checked);
