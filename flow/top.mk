@@ -394,11 +394,19 @@ $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/detail.inputs | $(TOP_ALL_LIBS)
 
 $(TOP_BUILD)/droute.odb: $(TOP_BUILD)/eco.odb
 
-$(TOP_BUILD)/fill.inputs: $(TOP_BUILD)/eco.odb flow/common/fill.tcl flow/common/open.tcl FORCE
+# Ports whose nets the router left with violations and whose pins lie on a
+# strap's track move off it, and their wires are redrawn to the new pins.
+$(TOP_BUILD)/pins.inputs: $(TOP_BUILD)/eco.odb flow/top/pin_eco.tcl flow/top/pins.tcl flow/top/open.tcl flow/common/open.tcl FORCE
+	$(call record_inputs,TOP_PIN_STRAP_LAYERS TOP_PIN_LAYERS_NS TOP_PIN_LAYERS_EW)
+
+$(TOP_BUILD)/pins.odb: $(TOP_BUILD)/pins.inputs
+	$(call top_stage,pins,$(OPENROAD) flow/top/pin_eco.tcl)
+
+$(TOP_BUILD)/fill.inputs: $(TOP_BUILD)/pins.odb flow/common/fill.tcl flow/common/open.tcl FORCE
 	$(call record_inputs,TOP_FILL_CELLS)
 
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/fill.inputs | $(TOP_ALL_LIBS)
-	$(call top_stage,fill,env STAGE_BUILD=$(TOP_BUILD) FILL_FROM=eco FILL_CELLS="$(TOP_FILL_CELLS)" $(OPENROAD) flow/common/fill.tcl)
+	$(call top_stage,fill,env STAGE_BUILD=$(TOP_BUILD) FILL_FROM=pins FILL_CELLS="$(TOP_FILL_CELLS)" $(OPENROAD) flow/common/fill.tcl)
 	$(call top_report,final,SS,VPAIR_TIMING=$(VIEWS))
 	$(call top_report,final,FF,VPAIR_TIMING=$(VIEWS))
 
