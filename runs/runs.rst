@@ -62,6 +62,8 @@ T28  43a554a  vsw_top    final (GDS)     +10.8     0         +9.1 FF    0       
 V18  1253fa6  vsw_vpair  final (GDS)     +123.0    0         +1.4 FF    0          0       81.8 x 130.4 um
 V19  a9768d0  vsw_vpair  final (GDS)     +162.7    0         +6.5 FF    0          0       81.3 x 129.6 um
 T30  a9768d0  vsw_top    final (GDS)     -13.7     -14.8     +9.1 FF    0          2       98,619 um2 die
+V20  97efea2  vsw_vpair  final (GDS)     +176.3    0         +11.0 FF   0          0       81.4 x 129.6 um
+T31  931602c  vsw_top    final (GDS)     +28.7     0         +8.8 SS    0          0       98,820 um2 die
 ===  =======  =========  ==============  ========  ========  =========  =========  ======  ==========================
 
 V1 had NUM_ENTRIES = 16 (29,611 placed cells), V2 the chosen 12 (25,614).
@@ -220,3 +222,11 @@ with the partition sized at 0.187 um2 per placed cell, the top's lower trim
 ceiling and its BUFx2 port buffers. Both rows' figures are their sign-off
 runs' (setup at SS in func mode, hold at FF, func and shift); T30's DRC
 column counts the 2 shorts of sign-off's routing check.
+V20 and T31 (``closure.rst``, section 20) are ``make signoff`` at 97efea2
+in a new clone with an empty build folder (moved to 3ab7fd9, the setup
+guard's global-router fix, while the partition was routed), with the RTL
+of 54978c0, the 30 ps setup margin on global routes and the setup swaps on
+the routed top. The top's pin repair, fill, views, sign-off and own checks
+ran at 931602c, which T31's commit names. V20's figures are its sign-off
+at 384afb0, T31's its sign-off at 931602c (setup at SS in func mode, hold
+at the worst corner and mode).
