@@ -158,17 +158,17 @@ ceilings are 350 ps for clk_core at top sinks, 595 ps for clk_core at
 partition sinks (450 ps in use, because of the hierarchy's skew limit), 420
 ps for clk_link and 714 ps for clk_vault. Skew is held to 80 ps per domain
 within one level and 100 ps across the hierarchy, and the same figures apply
-to every crossing between clk_core and a divided clock. In run T30, on its
-partition V19, the top's clk_core registers read 292.6 to 343.8 ps against
-the 350 ps ceiling at SS, u_vp0's partition registers up to 367.4 ps, and
-clk_core spans 74.9 ps across the hierarchy at SS and 77.7 ps at FF against
-100 ps (Run record: closure runs, section 19). Clock figures leave out the constraints' driving cell on the
+to every crossing between clk_core and a divided clock. In run T31, on its
+partition V20, the top's clk_core registers read 303.6 to 344.7 ps against
+the 350 ps ceiling at SS, u_vp0's partition registers up to 367.8 ps, and
+clk_core spans 64.2 ps across the hierarchy at SS and 72.0 ps at FF against
+100 ps (Run record: closure runs, section 20). Clock figures leave out the constraints' driving cell on the
 clk_core port.
 
 3.4 Crossing-skew table
 -----------------------
 
-The table below comes from the final routed databases of run T30 (both
+The table below comes from the final routed databases of run T31 (both
 levels) on sign-off's extraction, as ``make own-crossing-skew`` wrote
 it (``doc/crossing_skew.rst`` is that generated file, committed unchanged).
 Every crossing passes at SS and FF.
@@ -304,9 +304,9 @@ The whole sign-off run of run V13 passed the partition's 0.5% (Run record:
 first full pass, partition and top level, section 10), and run V10 read
 0.374% (section 9). Run T18 read 2.57% on VDD and 3.00% on VSS against the
 top's 2.5%, worst at the egress register files (section 14); with the M8/M9
-mesh at 10 um, run T30's sign-off reads 1.75% on VDD and 1.94% on VSS at the
-top and 0.366% and 0.397% in the partition (Run record: closure runs,
-section 19). On the workload's activity at TT, run T30 gives 21.1 mW for
+mesh at 10 um, run T31's sign-off reads 1.91% on VDD and 1.93% on VSS at the
+top and 0.357% and 0.369% in the partition (Run record: closure runs,
+section 20). On the workload's activity at TT, run T31 gives 21.2 mW for
 the partition and 133.4 mW for the top. Both rest on the register file's
 typical-only model and are estimates.
 

@@ -251,7 +251,9 @@ survived. Both are caught by the bench at 8754343, and run T28's sign-off
 caught 50 of 50 at the top and 49 of 50 in the partition (101 left,
 section 4). Run T30's sign-off, with the 255-credit round added to
 test=credits, caught the same (top 30 of 30 and 20 of 20, partition 30 of
-30 and 19 of 20, 101 left).
+30 and 19 of 20, 101 left). So did the sign-offs of runs V20 and T31 on the
+RTL of closure record section 20, whose waiting write takes no row
+command.
 
 =========  ======  ===========================================  ==================================
 Level      Number  Change                                       Answer
