@@ -124,9 +124,11 @@ one cycle inside the limit. The spare cycle can hold one more wire stage (for
 u_vp3's bus around the notch corner). The
 path from the lnk_rx pin register to the rq_xbar stage register crosses from
 clk_link to clk_core and has one clk_core period. Without contention, a
-request's first command is offered on cmd_vld at edge 12 when the launch edge
-is also a clk_vault edge, and at edge 10 when it is not. A WR to a row that is
-already open also waits for its four data flits.
+read's first command is offered on cmd_vld at edge 12 when the launch edge is
+also a clk_vault edge, and at edge 10 when it is not. A write's first command
+waits for its four data flits, and is offered at edge 12 counted from the
+launch edge of its last data flit when that edge is also a clk_vault edge, and
+at edge 14 when it is not.
 
 2.4 Response pipeline
 ---------------------
